@@ -1,0 +1,173 @@
+Design review
+=============
+
+Two reviews of the plan worked concrete cases through it and reported the
+faults that they could show. The specification was corrected for every
+finding, and each row names the test or run that covers it. The status column
+says whether that test or run has passed on the current design.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - DR-1
+     - The register handshake was reset in one domain only, so a reset of one
+       clock domain alone replayed or lost an APB access, or completed one with
+       OKAY during reset.
+     - high
+     - Each reset is synchronized into both domains, the handshake flops on
+       both sides clear while either reset is asserted, the bridge answers
+       with PSLVERR during either reset, and the minimum reset length covers
+       both synchronizers and one handshake round trip.
+     - bench runs ``reset_apb`` and ``resets``
+     - open
+   * - DR-2
+     - Scan flops have no reset pin, so a reset while a branch's clock gate
+       was off left gated state (the rotator's phases, valid bits) unchanged
+       or unknown.
+     - high
+     - Every clock gate is enabled while its branch's registered reset is
+       asserted.
+     - bench run ``resets`` (reset between two symbol strobes, compared with
+       the model), four-state reset simulation
+     - open
+   * - DR-3
+     - After reset the banks and the history table hold no valid data, so the
+       correlator summed garbage and association matched tracks that did not
+       exist.
+     - high
+     - Valid bits and reference-symbol numbers per bank position and valid
+       bits per history entry, in flops cleared by ``rst_n``. Only valid
+       consecutive pairs are summed, and Doppler stays 0 with its valid bit
+       clear until then.
+     - bench run ``startup``
+     - open
+   * - DR-4
+     - A 64-tap cluster at full scale over seven pairs wrapped the 40-bit
+       lag-product sum.
+     - medium
+     - Each lag product is narrowed by one bit before it is added.
+     - bench run ``fullscale``
+     - open
+   * - DR-5
+     - Back-pressure across a symbol strobe made the rotator miss the strobe
+       or tag new phasors with the old symbol.
+     - medium
+     - Phases advance at every strobe. A strobe during an unfinished sweep
+       abandons its rest, sets a sticky flag and counts.
+     - bench run ``backpressure`` (``m_axis_tready`` low across three strobes)
+     - open
+   * - DR-6
+     - At L = 3, 5 or 6 the last group wrote taps beyond 63 over taps 0 and 1,
+       or shifted the next profile by one tap.
+     - medium
+     - Lanes beyond tap 63 stay idle, a write enable per tap, and the pair
+       register restarts at every profile.
+     - lane-count test at L = 3, 4, 5 and 6 (``tests/lanes``)
+     - open
+   * - DR-7
+     - The kit's model of ``fakeram_256x64`` ORs a write into the old word and
+       drives X while the chip enable is low.
+     - medium
+     - The project's own models of both macros, named in the sign-off
+       configuration and used by every simulation.
+     - every bench run, buffer and bank reuse in ``workload``
+     - open
+   * - DR-8
+     - The core was sized from the synthesized area, so the routed block would
+       exceed 54%, and a height off the row and track grid put abutted pins
+       off track.
+     - high
+     - The core is sized from the measured growth, with a height that is a
+       multiple of 2.16 um and a width that is a multiple of 0.432 um.
+     - floorplan check in CI, routed utilization
+     - open
+   * - DR-9
+     - The stage budget left out the derate on logic and tree and the local
+       skew.
+     - medium
+     - About 700 ps of logic per stage and 600 ps after an SRAM, synthesis
+       with extra setup margin.
+     - placed timing at SS with scan, clock gates, OCV and uncertainty
+       (``runs/``)
+     - open
+   * - DR-10
+     - Port budgets were counted at both levels, so flat timing of the column
+       failed by the top's share, and the two halves of the slot bus could not
+       close together.
+     - medium
+     - The I/O delays hold at the column's edge. The partition's west and east
+       budgets are tighter by the top's share, and each slot half keeps within
+       320 ps.
+     - partition SDC, flat timing of the column
+     - open
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R2-1
+     - The correlator measures the phase change per reference-symbol
+       interval, but the rotator added it at every OFDM symbol, four times too
+       fast at one reference every four symbols.
+     - high
+     - A ``SPACING`` register. The step is the Doppler times 2^16 divided by
+       ``SPACING``, rounded half to even, and the Doppler output is defined as
+       the angle per reference interval.
+     - model self-test against a physical channel at a spacing of four, bench
+       run ``workload``
+     - open
+   * - R2-2
+     - A dropped reference symbol left two stored symbols adjacent, and their
+       product counted as a valid lag-one pair. A rejected block had no
+       defined outcome.
+     - medium
+     - Each bank position keeps a valid bit and its reference-symbol number,
+       and only pairs whose numbers differ by one are summed. A rejected block
+       writes no profile, and ingest resumes after the closing beat.
+     - bench runs ``startup`` and ``ingest_errors``
+     - open
+   * - R2-3
+     - The copy of a reset in the other clock domain asserted asynchronously,
+       so a running master could sample ``apb_pready`` and ``apb_pslverr``
+       mid-change and take a lost write as done.
+     - high
+     - Each cross-domain copy is two plain flops, so assertion is synchronous
+       too, and the minimum reset lengths include it.
+     - bench run ``reset_apb``
+     - open
+   * - R2-4
+     - Phase accumulators followed cluster numbers, so a new path below an
+       existing one took over its phase.
+     - medium
+     - The associated track selects the Doppler, the phase accumulator and the
+       ``m_axis_tuser`` field, and a new track starts at phase 0.
+     - bench run ``clusters``
+     - open
+   * - R2-5
+     - The overrun rule dropped ``m_axis_tlast`` from a beat that was already
+       presented, or discarded a beat held in the skid buffer.
+     - medium
+     - Every beat that entered the skid buffer drains unchanged. Overrun, and
+       the missing tlast, apply only when the sweep's last beat had not entered
+       the buffer.
+     - bench run ``backpressure``
+     - open
