@@ -1,0 +1,2 @@
+rtl/twiddle.sv
+tests/unit/twiddle_tb.sv
