@@ -42,139 +42,18 @@ Names and parameters
 Ports
 -----
 
-West and east pins are on M4, north and south pins on M5. The pin-order file
-of the layout flow is the single source of pin order and offsets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - port
-     - dir
-     - width
-     - function
-   * - west
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - in
-     - 1 each
-     - clocks and resets, pins near mid-height
-   * - west
-     - ``s_axis_tdata``
-     - in
-     - 64
-     - two estimates per beat, estimate 2m in bits 31:0, estimate 2m+1 in bits 63:32, each {I[15:0], Q[15:0]}
-   * - west
-     - ``s_axis_tuser``
-     - in
-     - 8
-     - antenna [1:0], reference-symbol number [7:2]
-   * - west
-     - ``s_axis_tlast``, ``s_axis_tvalid``
-     - in
-     - 1 each
-     - tlast on beat 256 of a block
-   * - west
-     - ``s_axis_tready``
-     - out
-     - 1
-     -
-   * - west
-     - ``apb_paddr``
-     - in
-     - 12
-     - byte address, bits 1:0 ignored
-   * - west
-     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
-     - in
-     - 1 each
-     - APB3
-   * - west
-     - ``apb_pwdata``
-     - in
-     - 32
-     -
-   * - west
-     - ``apb_prdata``
-     - out
-     - 32
-     -
-   * - west
-     - ``apb_pready``, ``apb_pslverr``
-     - out
-     - 1 each
-     -
-   * - west
-     - ``scan_en``, ``test_mode``
-     - in
-     - 1 each
-     - scan shift enable, test mode
-   * - west
-     - ``scan_in``, ``scan_out``
-     - in, out
-     - 8 each
-     - chains 0 to 6 on ``clk``, chain 7 on ``pclk``
-   * - east
-     - ``m_axis_tdata``
-     - out
-     - 48
-     - {Doppler[15:0], phasor Q[15:0], phasor I[15:0]}
-   * - east
-     - ``m_axis_tuser``
-     - out
-     - 8
-     - OFDM symbol index [3:0], antenna [5:4], track [7:6]
-   * - east
-     - ``m_axis_tlast``, ``m_axis_tvalid``
-     - out
-     - 1 each
-     - tlast on the last phasor of an OFDM symbol
-   * - east
-     - ``m_axis_tready``
-     - in
-     - 1
-     -
-   * - south
-     - ``slot_in``
-     - in
-     - 24
-     - slot-timing bus from the southern neighbour
-   * - north
-     - ``slot_out``
-     - out
-     - 24
-     - the same bus one ``clk`` register later, at the x offsets of ``slot_in``
-
-In the RTL ``scan_out`` is driven low. Scan chains are stitched in the layout.
+The ports, their edges and pin layers, and the protocol at each are given in
+"Doppler estimator macro: interface", section "Ports". The names above and
+there are fixed.
 
 Slot-timing bus
 ~~~~~~~~~~~~~~~
 
 The bus is registered once inside the macro (``slot_out`` is ``slot_in`` one
-``clk`` cycle later, with no reset) and every internal use reads the
-registered copy. The column's timing therefore passes through an instance that
-is held in reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-     - use
-   * - 0
-     - symbol strobe
-     - one-cycle pulse at the start of each OFDM symbol
-   * - 1
-     - slot strobe
-     - one-cycle pulse at the start of a slot, together with the symbol strobe of its symbol 0
-   * - 5:2
-     - OFDM symbol index
-     - 0 to 13, sampled with the symbol strobe, sent in ``m_axis_tuser[3:0]``
-   * - 15:6
-     - slot number
-     - sampled with the slot strobe
-   * - 23:16
-     - frame number
-     - passed through only
+``clk`` cycle later, with no reset), and every internal use reads the
+registered copy, so the column's timing passes through an instance that is
+held in reset. Its fields are given in "Doppler estimator macro: interface",
+section "Slot-timing bus".
 
 Formats
 -------
@@ -425,109 +304,10 @@ cycles per block. With the antennas in turn there is no stall.
 Register file
 -------------
 
-Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
-read as 0 and ignore writes. An access to an unlisted address completes with
-``apb_pslverr`` set and has no effect. Every register is reset by ``rst_n``
-only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - bits
-     - reset
-     - function
-   * - 0x000
-     - ``ID``
-     - RO
-     - 31:0
-     - 0x44504531
-     - identifies the macro
-   * - 0x004
-     - ``TAP_SHIFT``
-     - RW
-     - 4:0
-     - 20
-     - right shift of the tap narrowing
-   * - 0x008
-     - ``THRESHOLD``
-     - RW
-     - 31:0
-     - 0x00100000
-     - least tap power of an active tap
-   * - 0x00C
-     - ``CLUSTER_CONFIG``
-     - RW
-     - 2:0 ``GAP``, 13:8 ``WINDOW``
-     - 2, 3
-     - largest gap inside a cluster, largest peak distance for association
-   * - 0x010
-     - ``SPACING``
-     - RW
-     - 3:0
-     - 4
-     - OFDM symbols per reference-symbol interval (0 acts as 1)
-   * - 0x014
-     - ``STATUS``
-     - RW1C
-     - 0 ``OVERRUN``, 1 ``INGEST_ERROR``, 2 ``TAP_SATURATED``, 3 ``CLUSTER_OVERFLOW``, 4 ``TRACK_OVERFLOW``
-     - 0
-     - sticky flags, cleared by writing 1
-   * - 0x018
-     - ``OVERRUN_COUNT``
-     - RO, write clears
-     - 15:0
-     - 0
-     - abandoned sweeps, saturating at 65535
-   * - 0x01C
-     - ``INGEST_ERRORS``
-     - RO, write clears
-     - 15:0
-     - 0
-     - rejected blocks, saturating at 65535
-   * - 0x020
-     - ``TRACK_LIVE``
-     - RO
-     - 15:0
-     - 0
-     - bit 4a+t: track t of antenna a is live
-   * - 0x024
-     - ``DOPPLER_VALID``
-     - RO
-     - 15:0
-     - 0
-     - bit 4a+t: the track's Doppler rests on at least one valid pair
-   * - 0x028
-     - ``POSITION_VALID``
-     - RO
-     - 31:0
-     - 0
-     - bit 8a+p: position p of bank a holds a complete profile
-   * - 0x02C
-     - ``PROFILE_COUNT``
-     - RO
-     - 15:0
-     - 0
-     - complete profiles since reset, wrapping; counts when the last word of a profile is written
-   * - 0x040 + 4i
-     - ``DOPPLER[i]``
-     - RO
-     - 15:0
-     - 0
-     - Doppler of track i = 4a+t (sign-extended to 32 bits)
-   * - 0x080 + 4i
-     - ``STEP[i]``
-     - RO
-     - 31:0
-     - 0
-     - phase step of track i
-
-A write to ``STATUS`` and an event that sets a bit in the same cycle leave the
-bit set. A write to a counter and an increment in the same cycle leave the
-counter at 0. Configuration registers may be written at any time and take
-effect at their next sampling, as stated for each unit.
+The registers, their addresses, fields and reset values are given in
+"Doppler estimator macro: interface", section "Registers". Configuration
+registers may be written at any time and take effect at their next sampling,
+as stated for each unit above.
 
 Clocks, resets and test
 -----------------------
