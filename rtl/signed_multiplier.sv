@@ -49,25 +49,17 @@ module signed_multiplier (
     .product (high_high)
   );
 
-  logic [16:0] cross_sum;
-
-  cla_adder #(.WIDTH(17)) u_cross (
-    .a        ({1'b0, high_low}),
-    .b        ({5'b0, low_high}),
-    .carry_in (1'b0),
-    .sum      (cross_sum)
-  );
-
   // CORRECTION TERMS
-  // The correction is a[16] * b[12] * 2^28 - (a[16] * b[11:0] * 16 + b[12] * a[15:0]) * 2^12,
-  // so its low 12 bits are zero and only bits 29:12 are kept.
+  // The correction is a[16] * b[12] * 2^28 - (a[16] * b[11:0] * 16 + b[12] * a[15:0]) * 2^12. The positive
+  // sum is formed here and subtracted in stage 2, so that no increment chain sits in this stage.
   logic [11:0] select_b;
   logic [15:0] select_a;
   logic [16:0] correction_sum;
-  logic [17:0] correction;
+  logic        correction_top;
 
-  assign select_b = a[16] ? b[11:0] : 12'd0;
-  assign select_a = b[12] ? a[15:0] : 16'd0;
+  assign select_b       = a[16] ? b[11:0] : 12'd0;
+  assign select_a       = b[12] ? a[15:0] : 16'd0;
+  assign correction_top = a[16] & b[12];
 
   cla_adder #(.WIDTH(17)) u_correction_sum (
     .a        ({1'b0, select_b, 4'd0}),
@@ -76,48 +68,55 @@ module signed_multiplier (
     .sum      (correction_sum)
   );
 
-  cla_adder #(.WIDTH(18)) u_correction (
-    .a        ({1'b0, a[16] & b[12], 16'd0}),
-    .b        (~{1'b0, correction_sum}),
-    .carry_in (1'b1),
-    .sum      (correction)
-  );
-
   // STAGE 1
-  logic [16:0] cross_sum_q;
   logic [15:0] low_low_q;
+  logic [15:0] high_low_q;
+  logic [11:0] low_high_q;
   logic [11:0] high_high_q;
-  logic [17:0] correction_q;
+  logic [16:0] correction_sum_q;
+  logic        correction_top_q;
 
   always_ff @(posedge clk) begin
-    cross_sum_q  <= cross_sum;
     low_low_q    <= low_low;
+    high_low_q   <= high_low;
+    low_high_q   <= low_high;
     high_high_q  <= high_high;
-    correction_q <= correction;
+    correction_sum_q <= correction_sum;
+    correction_top_q <= correction_top;
   end
 
   // JOIN AND CORRECTION
-  // The core's upper bits, the cross sum and the correction all sit at weight 2^8. They go through one
-  // carry-save row and a single adder to avoid two adders in series in this stage.
+  // All four terms sit at weight 2^8 and are reduced by two carry-save rows into a single adder, so that
+  // no two carry chains are in series in this stage. The cross products take the place of the array's
+  // cross adder at this level. The correction sum enters inverted, with its +1 as the carry into the
+  // adder, and the 2^28 term fills the free bit 20 of the core's upper bits.
   logic [21:0] join_high;
-  logic [21:0] join_cross;
+  logic [21:0] join_high_low;
+  logic [21:0] join_low_high;
   logic [21:0] join_correction;
-  logic [21:0] save_sum;
-  logic [21:0] save_carry;
+  logic [21:0] first_sum;
+  logic [21:0] first_carry;
+  logic [21:0] second_sum;
+  logic [21:0] second_carry;
   logic [21:0] product_upper;
 
-  assign join_high       = {2'd0, high_high_q, low_low_q[15:8]};
-  assign join_cross      = {5'd0, cross_sum_q};
-  assign join_correction = {correction_q, 4'd0};
+  assign join_high       = {1'b0, correction_top_q, high_high_q, low_low_q[15:8]};
+  assign join_high_low   = {6'd0, high_low_q};
+  assign join_low_high   = {10'd0, low_high_q};
+  assign join_correction = {~{1'b0, correction_sum_q}, 4'b1111};
 
-  assign save_sum   = join_high ^ join_cross ^ join_correction;
-  assign save_carry = {(join_high[20:0] & join_cross[20:0]) | (join_high[20:0] & join_correction[20:0])
-                       | (join_cross[20:0] & join_correction[20:0]), 1'b0};
+  assign first_sum   = join_high ^ join_high_low ^ join_low_high;
+  assign first_carry = {(join_high[20:0] & join_high_low[20:0]) | (join_high[20:0] & join_low_high[20:0])
+                        | (join_high_low[20:0] & join_low_high[20:0]), 1'b0};
+
+  assign second_sum   = first_sum ^ first_carry ^ join_correction;
+  assign second_carry = {(first_sum[20:0] & first_carry[20:0]) | (first_sum[20:0] & join_correction[20:0])
+                         | (first_carry[20:0] & join_correction[20:0]), 1'b0};
 
   cla_adder #(.WIDTH(22)) u_join (
-    .a        (save_sum),
-    .b        (save_carry),
-    .carry_in (1'b0),
+    .a        (second_sum),
+    .b        (second_carry),
+    .carry_in (1'b1),
     .sum      (product_upper)
   );
 

@@ -50,49 +50,53 @@ module twiddle (
   endfunction
 
   // PHASE INDEX
+  // The mirrored offset 128 - m[6:0] is formed here as well, so that the next stage is only the table.
   logic [8:0] phase;
-  logic [8:0] index;
+  logic [8:0] current;
+  logic [1:0] quadrant;
+  logic [7:0] direct_index;
+  logic [7:0] mirror_index;
+
+  assign current = start ? 9'd0 : phase;
 
   always_ff @(posedge clk)
     if (advance) begin
-      index <= start ? 9'd0 : phase;
-      phase <= (start ? 9'd0 : phase) + {3'd0, tap};
+      phase        <= current + {3'd0, tap};
+      quadrant     <= current[8:7];
+      direct_index <= {1'b0, current[6:0]};
+      mirror_index <= 8'd128 - {1'b0, current[6:0]};
     end
 
   // TABLE
-  logic [1:0]  quadrant;
-  logic [6:0]  offset;
   logic [10:0] direct;
   logic [10:0] mirror;
+  logic [1:0]  quadrant_q;
   logic [10:0] sine_magnitude;
   logic [10:0] cosine_magnitude;
+
+  assign direct = quarter_sine(direct_index);
+  assign mirror = quarter_sine(mirror_index);
+
+  always_ff @(posedge clk) begin
+    quadrant_q       <= quadrant;
+    sine_magnitude   <= quadrant[0] ? mirror : direct;
+    cosine_magnitude <= quadrant[0] ? direct : mirror;
+  end
+
+  // SIGNS
   logic [11:0] cosine;
   logic [11:0] minus_sine;
 
-  assign quadrant = index[8:7];
-  assign offset   = index[6:0];
-  assign direct   = quarter_sine({1'b0, offset});
-  assign mirror   = quarter_sine(8'd128 - {1'b0, offset});
-
-  assign sine_magnitude   = quadrant[0] ? mirror : direct;
-  assign cosine_magnitude = quadrant[0] ? direct : mirror;
-
-  assign minus_sine = quadrant[1] ? {1'b0, sine_magnitude} : -{1'b0, sine_magnitude};
-  assign cosine     = (quadrant[1] ^ quadrant[0]) ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
-
-  logic [11:0] cosine_q;
-  logic [11:0] minus_sine_q;
-
   always_ff @(posedge clk) begin
-    cosine_q     <= cosine;
-    minus_sine_q <= minus_sine;
+    minus_sine <= quadrant_q[1] ? {1'b0, sine_magnitude} : -{1'b0, sine_magnitude};
+    cosine     <= (quadrant_q[1] ^ quadrant_q[0]) ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
   end
 
   // PRE-SUMS
   always_ff @(posedge clk) begin
-    c <= cosine_q;
-    e <= {minus_sine_q[11], minus_sine_q} - {cosine_q[11], cosine_q};
-    f <= {cosine_q[11], cosine_q} + {minus_sine_q[11], minus_sine_q};
+    c <= cosine;
+    e <= {minus_sine[11], minus_sine} - {cosine[11], cosine};
+    f <= {cosine[11], cosine} + {minus_sine[11], minus_sine};
   end
 
 endmodule

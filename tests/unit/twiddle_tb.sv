@@ -1,7 +1,7 @@
 // Checks the twiddle unit against the table formula, with stalls between samples.
 module twiddle_tb;
 
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
 
   logic        clk = 1'b0;
   logic [5:0]  tap;
