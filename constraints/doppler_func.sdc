@@ -1,0 +1,90 @@
+# CLOCKS
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name pclk -period 4000 [get_ports pclk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift and the test reset bypass are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their arcs carry 10% instead of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk rst_n presetn scan_en test_mode scan_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports m_axis_tready]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {slot_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_load 10 [get_ports s_axis_tready]
+set_load 15 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_load 4 [get_ports {slot_out[*]}]
+set_load 10 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_load 10 [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set pclk_edge [at_mean_arrival pclk]
+
+# STREAM IN (clk)
+# The column's port buffer and channel take 30 ps of the specification's 423 ps.
+set_input_delay {*}$clk_edge -max 453 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_output_delay {*}$clk_edge -max 453 [get_ports s_axis_tready]
+set_output_delay {*}$clk_edge -min 0 [get_ports s_axis_tready]
+
+# STREAM OUT (clk)
+# The column's port buffer and channel take 30 ps of the specification's 612 ps.
+set_input_delay {*}$clk_edge -max 642 [get_ports m_axis_tready]
+set_input_delay {*}$clk_edge -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$clk_edge -max 642 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+
+# SLOT TIMING (clk)
+# Abutted neighbours see each other's inside as their outside, so each half of the slot path
+# (pin to register, register to pin) keeps within the specification's 330 ps less 10 ps of skew
+# between instances. That leaves 941 - 320 = 621 ps outside.
+set_input_delay {*}$clk_edge -max 621 [get_ports {slot_in[*]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {slot_in[*]}]
+set_output_delay {*}$clk_edge -max 621 [get_ports {slot_out[*]}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {slot_out[*]}]
+
+# REGISTER BUS (pclk)
+set_input_delay {*}$pclk_edge -max 2000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$pclk_edge -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$pclk_edge -max 2000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$pclk_edge -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# SCAN PORTS
+# Chains 0 to 6 shift on clk and chain 7 on pclk. The serial ports are idle in functional
+# operation, but the chain ends stay timed with half of the period outside.
+set_input_delay {*}$clk_edge -max 470 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$clk_edge -max 470 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$pclk_edge -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_edge -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[7]}]
+
+# RESETS
+# rst_n and presetn are asserted asynchronously and released through two-flop synchronizers,
+# so their pins get a bound of one clk period instead of a budget, and no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# clk and pclk meet only at two-flop synchronizers and at the held address, data and read
+# data of the four-phase request and acknowledge handshake. Each direction is bounded by one
+# clk period so that the held words settle before the synchronized request is seen.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between unrelated clocks has no meaning; the handshake holds the data instead.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
