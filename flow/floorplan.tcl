@@ -1,0 +1,91 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+
+read_verilog $env(NETLIST)
+link_design $design
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# OUTLINE
+foreach {size step} [list $die_width $column_step $die_height $row_step] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} { error "outline $size is off the $step um grid" }
+}
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# The ping-pong buffers sit between ingest and the lanes with their pins facing the lanes.
+# The banks stand in two columns at 110 um, back to back, with the western pair facing the
+# lanes and the eastern pair facing the cluster unit; the channel between the southern and
+# northern pairs carries the taps east. The history table takes the south-east corner.
+set block [ord::get_db_block]
+set sram_height 42.0
+set history_width 14.63
+set top_edge [expr {$die_height - $sram_height}]
+set macro_places [dict create \
+    u_pingpong_0 [list 15.12 0 MY] \
+    u_pingpong_1 [list 15.12 $top_edge MY] \
+    u_bank_0 [list 110.16 0 R0] \
+    u_bank_1 [list 126.90 0 MY] \
+    u_bank_2 [list 110.16 $top_edge R0] \
+    u_bank_3 [list 126.90 $top_edge MY] \
+    u_history [list [expr {$die_width - $history_width}] 0 R0]]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+if {[llength $macros] != [dict size $macro_places]} {
+    error "found [llength $macros] macros, expected [dict size $macro_places]"
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set matches [lmap unit [dict keys $macro_places] { expr {[regexp "(^|\[./\])$unit\[./\]" $name] ? $unit : [continue]} }]
+    if {[llength $matches] != 1} { error "macro $name belongs to no single memory of the floorplan" }
+    lassign [dict get $macro_places [lindex $matches 0]] x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    dict unset macro_places [lindex $matches 0]
+}
+
+# PINS
+# One line of the pin file places a port or a bus, bit by bit from the first offset.
+set pins [open $pin_file]
+gets $pins
+while {[gets $pins line] >= 0} {
+    if {$line eq ""} continue
+    lassign [split $line ,] side layer bus first step
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $bus -> base low high]} {
+        set names [lmap bit [lsearch -all [lrepeat [expr {$high - $low + 1}] x] x] { format "%s\[%d\]" $base [expr {$low + $bit}] }]
+    } else {
+        set names [list $bus]
+    }
+    foreach name $names index [lsearch -all $names *] {
+        set offset [expr {$first + $index * $step}]
+        switch $side {
+            west { set location [list 0 $offset] }
+            east { set location [list $die_width $offset] }
+            south { set location [list $offset 0] }
+            north { set location [list $offset $die_height] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    }
+}
+close $pins
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "port [$bterm getName] is missing from the pin file" }
+}
+
+# KEEP-OUTS
+# Rows stop 2 um short of every macro. The channel between the bank pairs has pins on neither
+# side and carries the taps east over its full width, so global placement keeps it free.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+create_blockage -region [list 110.16 [expr {$sram_height + $macro_halo}] 143.62 [expr {$top_edge - $macro_halo}]] -soft
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# SCAN FLOPS
+puts "swapped [swap_scan_flops] flops to scan flops"
+
+write_db $env(RESULTS)/doppler.odb
+write_def $env(RESULTS)/doppler.def
