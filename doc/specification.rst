@@ -254,7 +254,9 @@ in index order:
 * ``m_axis_tuser`` = {t, a, OFDM symbol index};
 * ``m_axis_tlast`` on the sweep's last beat.
 
-A symbol strobe with no live track sends nothing.
+A symbol strobe with no live track sends nothing. The slot strobe comes
+together with the symbol strobe of symbol 0, and that sweep takes the live
+tracks as they were before the slot strobe's clearing.
 
 Rotation CORDIC (cosine and sine of angle theta, in 18-bit arithmetic):
 
@@ -265,7 +267,8 @@ Rotation CORDIC (cosine and sine of angle theta, in 18-bit arithmetic):
 #. I = sat16(x) and Q = sat16(y).
 
 The start value 19897 is 32767 divided by the CORDIC gain (1.64676), rounded
-down, so that the result stays within 16 bits before saturation.
+down. The rounding of the shifts still carries 130 of the 65,536 angles to
+32,770 to 32,772, so the saturation does act there.
 
 East output and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
