@@ -507,7 +507,7 @@ module doppler #(
   );
 
   sram_64x28 u_history (
-    .clk        (clk),
+    .clk        (post_clk),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
