@@ -1,0 +1,2 @@
+rtl/ingest.sv
+tests/unit/ingest_tb.sv
