@@ -1,0 +1,2 @@
+rtl/tap_round.sv
+tests/unit/tap_round_tb.sv
