@@ -1,0 +1,2 @@
+rtl/cordic_vector.sv
+tests/unit/cordic_vector_tb.sv

@@ -1,0 +1,2 @@
+rtl/lag_multiplier.sv
+tests/unit/lag_multiplier_tb.sv

@@ -1,0 +1,2 @@
+rtl/step_divider.sv
+tests/unit/step_divider_tb.sv
