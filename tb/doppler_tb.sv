@@ -520,6 +520,7 @@ module doppler_tb;
   int           figure_profiles = 0;
   int           figure_cycle = -1;
   int           first_beat_cycle = -1;
+  int           reads_compared = 0;
   bit           input_gaps = 1'b0;
   bit           output_backpressure = 1'b0;
   int           ready_mode = 2;
@@ -650,6 +651,7 @@ module doppler_tb;
       fail($sformatf("%0d APB accesses were not made by the END record", apb_left));
     if (figure_profiles > 0 && figure_cycle < 0)
       fail($sformatf("PROFILE_COUNT never reached %0d", figure_profiles));
+    $display("NOTE %0d east beats received, %0d register reads matched", beats_received, reads_compared);
     end_run();
   endtask
 
@@ -715,9 +717,11 @@ module doppler_tb;
             $display("NOTE cycle %0d: APB write of 0x%03h met a reset (pslverr %b)", cycle, record[43:32], apb_error);
         end else begin
           apb_transfer(1'b0, record[43:32], 32'd0);
-          if (apb_outcome != NORMAL)
-            $display("NOTE cycle %0d: APB read of 0x%03h met a reset and is not compared", cycle, record[43:32]);
-          else if ((apb_read_data & record[75:44]) !== (record[31:0] & record[75:44]))
+          if (apb_outcome == OVERLAPPED)
+            $display("NOTE cycle %0d: APB read of 0x%03h came near a reset and is not compared", cycle, record[43:32]);
+          else if ((apb_read_data & record[75:44]) === (record[31:0] & record[75:44]))
+            reads_compared++;
+          else
             fail($sformatf("APB read of 0x%03h (stimulus record %0d) gave %h, expected %h under mask %h",
                            record[43:32], next + 1, apb_read_data, record[31:0], record[75:44]));
         end
