@@ -29,7 +29,8 @@ module correlator (
 
   // POSITION PAIRS
   // Pair j is positions (j, j-1 mod 8). At most seven pairs can be valid,
-  // because eight would need the numbers to advance by 8 around the ring.
+  // because with eight the numbers would rise by 8 around the ring and still
+  // return to their start modulo 64.
   // Each tap reads positions from start_position onwards, where start_position
   // has no valid pair, so every valid pair finds its older partner in the
   // read just before it.

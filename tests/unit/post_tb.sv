@@ -320,7 +320,7 @@ module post_tb;
     window       = ~window;
     spacing      = ~spacing;
     for (int other = 0; other < 4; other++) begin
-      if (other != antenna) begin
+      if (other != int'(antenna)) begin
         position_valid[8 * other +: 8] = ~position_valid[8 * other +: 8];
         position_number[other]         = ~position_number[other];
       end
@@ -360,7 +360,7 @@ module post_tb;
     gap          = config_word[2:0];
     window       = config_word[13:8];
     spacing      = config_word[19:16];
-    valid        = next_word();
+    valid        = 8'(next_word());
     numbers_low  = next_word();
     numbers_high = next_word();
     for (int tap = 0; tap < 64; tap++)
