@@ -34,8 +34,9 @@ module ingest_tb;
   } beat_t;
 
   beat_t  beats [$];
-  beat_t  good_beats [$][256];
-  logic [7:0] good_user [$];
+  logic [63:0] good_data [BLOCKS+1][256];
+  logic [7:0]  good_user [BLOCKS+1];
+  int          good_sent;
   int     expected_errors;
   int     passed;
   int     failed;
@@ -49,6 +50,17 @@ module ingest_tb;
     beat.completes = completes;
     return beat;
   endfunction
+
+  task automatic add_good_block(input logic [7:0] user);
+    for (int beat = 0; beat < 256; beat++) begin
+      beat_t one;
+      one = make_beat(user, beat == 255, beat == 255);
+      good_data[good_sent][beat] = one.data;
+      beats.push_back(one);
+    end
+    good_user[good_sent] = user;
+    good_sent++;
+  endtask
 
   // Good blocks and every kind of malformed one, each closed as the specification's ingest rules say.
   task automatic make_stream();
@@ -93,15 +105,8 @@ module ingest_tb;
           beats.push_back(make_beat(user ^ 8'h80, 1'b1, 0));
           expected_errors++;
         end
-        default: begin
-          beat_t block_beats [256];
-          for (int beat = 0; beat < 256; beat++) begin
-            block_beats[beat] = make_beat(user, beat == 255, beat == 255);
-            beats.push_back(block_beats[beat]);
-          end
-          good_beats.push_back(block_beats);
-          good_user.push_back(user);
-        end
+        default:
+          add_good_block(user);
       endcase
     end
   endtask
@@ -157,37 +162,47 @@ module ingest_tb;
     end
   end
 
+  // The last word of a block is written in the cycle in which it may be taken, so its contents are
+  // compared half a cycle after the take.
+  logic       check_pending = 1'b0;
+  logic       check_buffer;
+  logic [7:0] check_user;
+
   always @(posedge clk)
-    if (rst)
+    if (rst) begin
       running_blocks = 0;
-    else begin
+      check_pending <= 1'b0;
+    end else begin
       if (buffer_release)
         running_blocks--;
+      check_pending <= block_take;
       if (block_take) begin
-        beat_t      expected [256];
-        logic [7:0] user;
-        if (good_beats.size() == 0) begin
-          failed++;
-          $error("block handed over with no good block sent");
-        end else begin
-          expected = good_beats.pop_front();
-          user     = good_user.pop_front();
-          if ({block_symbol, block_antenna} !== user) begin
-            failed++;
-            $error("block %0d handed over as %h, sent as %h", taken, {block_symbol, block_antenna}, user);
-          end
-          for (int word = 0; word < 256; word++)
-            if (buffer[block_buffer][word] !== expected[word].data) begin
-              failed++;
-              $error("block %0d word %0d is %h, expected %h", taken, word, buffer[block_buffer][word],
-                     expected[word].data);
-            end
-          passed++;
-        end
-        taken++;
+        check_buffer  <= block_buffer;
+        check_user    <= {block_symbol, block_antenna};
         running_blocks++;
         release_delay = 1 + $urandom % 700;
       end
+    end
+
+  always @(negedge clk)
+    if (check_pending) begin
+      if (taken >= good_sent) begin
+        failed++;
+        $error("block handed over with no good block sent");
+      end else begin
+        if (check_user !== good_user[taken]) begin
+          failed++;
+          $error("block %0d handed over as %h, sent as %h", taken, check_user, good_user[taken]);
+        end
+        for (int word = 0; word < 256; word++)
+          if (buffer[check_buffer][word] !== good_data[taken][word]) begin
+            failed++;
+            $error("block %0d word %0d is %h, expected %h", taken, word, buffer[check_buffer][word],
+                   good_data[taken][word]);
+          end
+        passed++;
+      end
+      taken++;
     end
 
   // READY MODEL
@@ -255,16 +270,17 @@ module ingest_tb;
     release_delay   = 0;
     expected_errors = 0;
     errors_seen     = 0;
+    good_sent       = 0;
     make_stream();
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (3) @(posedge clk);
     driving = 1;
     fork
-      wait (beats.size() == 0 && good_beats.size() == 0);
+      wait (beats.size() == 0 && taken == good_sent);
       begin
         repeat (BLOCKS * 2000) @(posedge clk);
-        $error("watchdog: %0d beats and %0d blocks left", beats.size(), good_beats.size());
+        $error("watchdog: %0d beats and %0d blocks left", beats.size(), good_sent - taken);
         failed++;
       end
     join_any
@@ -277,16 +293,8 @@ module ingest_tb;
     rst <= 1'b1;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
-    begin
-      beat_t block_beats [256];
-      for (int beat = 0; beat < 256; beat++) begin
-        block_beats[beat] = make_beat(8'h22, beat == 255, beat == 255);
-        beats.push_back(block_beats[beat]);
-      end
-      good_beats.push_back(block_beats);
-      good_user.push_back(8'h22);
-    end
-    wait (good_beats.size() == 0);
+    add_good_block(8'h22);
+    wait (taken == good_sent);
     repeat (20) @(posedge clk);
     if (errors_seen != expected_errors) begin
       failed++;

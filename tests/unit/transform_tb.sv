@@ -262,13 +262,14 @@ module transform_check #(
       fill_data          <= block_words[id][word];
       @(posedge clk);
     end
-    fill_enable[index] <= 1'b0;
-    buffer_block[index] = id;
-    state[index]        = FULL;
+    fill_enable[index]  <= 1'b0;
+    buffer_block[index] <= id;
+    state[index]        <= FULL;
     fill_pointer        = 1 - fill_pointer;
     blocks_filled++;
   endtask
 
+  // The model's state feeds the design's inputs, so it changes only by nonblocking assignments.
   always @(posedge clk) begin
     if (block_take) begin
       if (!block_valid) begin
@@ -276,18 +277,18 @@ module transform_check #(
         $error("L=%0d: block taken with none waiting", LANES);
       end
       profile_queue.push_back(buffer_block[take_pointer]);
-      state[take_pointer] = RUNNING;
-      take_pointer        = 1 - take_pointer;
+      state[take_pointer] <= RUNNING;
+      take_pointer        <= 1 - take_pointer;
     end
     if (buffer_release) begin
       if (state[release_pointer] != RUNNING) begin
         failed++;
         $error("L=%0d: release of a buffer not in transform", LANES);
       end
-      state[release_pointer] = FREE;
-      release_pointer        = 1 - release_pointer;
+      state[release_pointer] <= FREE;
+      release_pointer        <= 1 - release_pointer;
     end
-    if (read_enable && state[read_buffer] != RUNNING && !(block_take && take_pointer != read_buffer)) begin
+    if (read_enable && state[read_buffer] != RUNNING) begin
       failed++;
       $error("L=%0d: read of buffer %0d outside its transform", LANES, read_buffer);
     end
