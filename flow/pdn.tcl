@@ -39,4 +39,25 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# SUPPLY PINS
+# pdngen makes pins of every rail and strap that reaches the outline. Only the M9 straps
+# stay, since the column joins its copies on M9 alone.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq "M9"} {
+                lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes { odb::dbBox_create $bpin {*}$shape }
+    $bpin setPlacementStatus FIRM
+}
+
 write_db $env(RESULTS)/doppler.odb
