@@ -74,7 +74,7 @@ module lanes_tb #(
   logic [31:0] estimates [PROFILES][512];         // {I, Q}
   logic [31:0] taps [PROFILES][64];
   int          writes [4][8][32];
-  int          stray_writes = 0;
+  int          checked_writes = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -193,11 +193,11 @@ module lanes_tb #(
       if (ANTENNA[p] == bank && (SYMBOL[p] & 7) == position)
         profile = p;
     if (profile < 0) begin
-      stray_writes++;
       fail($sformatf("write to bank %0d word %02h, which no profile owns", bank, address));
       return;
     end
     writes[bank][position][pair]++;
+    checked_writes++;
     if (data !== {taps[profile][2*pair+1], taps[profile][2*pair]})
       fail($sformatf("bank %0d word %02h: written %h, expected taps %0d and %0d = %h",
                      bank, address, data, 2*pair+1, 2*pair, {taps[profile][2*pair+1], taps[profile][2*pair]}));
@@ -285,7 +285,7 @@ module lanes_tb #(
                          ((SYMBOL[p] & 7) << 5) | pair, writes[ANTENNA[p]][SYMBOL[p] & 7][pair]));
 
     if (errors == 0)
-      $display("LANES %0d PASS", LANES);
+      $display("LANES %0d PASS: %0d bank writes checked", LANES, checked_writes);
     else
       $display("LANES %0d FAIL: %0d errors", LANES, errors);
     $finish;
