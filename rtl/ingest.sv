@@ -107,11 +107,10 @@ module ingest (
     end
 
   // DATA REGISTERS
+  // The beat is taken without an enable, so that s_axis_tvalid does not fan out to 72 flops.
   always_ff @(posedge clk) begin
-    if (store) begin
-      buffer_address <= beat_count;
-      buffer_data    <= s_axis_tdata;
-    end
+    buffer_address <= beat_count;
+    buffer_data    <= s_axis_tdata;
     if (store & beat_count == 8'd0)
       block_user <= s_axis_tuser;
     if (complete)
