@@ -64,22 +64,41 @@
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=3",
+      "+test=registers",
+      "+test=startup",
+      "+test=fullscale",
+      "+test=clusters",
+      "+test=ingest_errors",
+      "+test=resets +seed=5",
+      "+test=reset_apb +seed=7",
+      "+test=slot"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/run.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x28"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/doppler_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_group_cycles",
     "claimed": null
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "A single precision floating-point multiplier design of assembly line based on FPGA",
+      "Implementation of double-precision floating-point multiplication on FPGA with the Karatsuba algorithm"
+    ]
   }
 }
