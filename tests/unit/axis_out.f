@@ -1,0 +1,2 @@
+rtl/axis_out.sv
+tests/unit/axis_out_tb.sv
