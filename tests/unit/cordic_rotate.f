@@ -1,0 +1,3 @@
+rtl/cordic_rotate.sv
+tests/unit/cordic_reference.sv
+tests/unit/cordic_rotate_tb.sv
