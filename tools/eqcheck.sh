@@ -30,9 +30,17 @@ gatesyn ref --top doppler "${lib_words[@]}" --remove-port scan_out -o "$work/in/
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # Candidate: the netlist with scan_out made an inner wire
-sed -e '/^    scan_out,$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-    "$netlist" > "$work/in/net.v"
-grep -q "^ wire \[7:0\] scan_out;" "$work/in/net.v" || { echo "eqcheck: no scan_out port in $netlist"; exit 1; }
+python3 - "$netlist" "$work/in/net.v" <<'PY' || exit 1
+import re, sys
+text = open(sys.argv[1]).read()
+head_end = text.index(");")
+head, body = text[:head_end], text[head_end:]
+head, count = re.subn(r"\bscan_out\s*,\s*|,\s*scan_out\b(?=\s*$)", "", head)
+body, declared = re.subn(r"(?m)^(\s*)output\s+\[7:0\]\s+scan_out\s*;", r"\1wire [7:0] scan_out;", body, count=1)
+if count != 1 or declared != 1:
+    sys.exit(f"eqcheck: no scan_out port in {sys.argv[1]}")
+open(sys.argv[2], "w").write(head + body)
+PY
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
