@@ -26,11 +26,8 @@ module doppler_tb;
   localparam logic [7:0] KIND_FIGURE = 8'h03;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
-  localparam logic [11:0] ADDRESS_TAP_SHIFT = 12'h004;
   localparam logic [11:0] ADDRESS_THRESHOLD = 12'h008;
   localparam logic [11:0] ADDRESS_CLUSTER_CONFIG = 12'h00C;
-  localparam logic [11:0] ADDRESS_SPACING = 12'h010;
-  localparam logic [11:0] ADDRESS_STATUS = 12'h014;
   localparam logic [11:0] ADDRESS_PROFILE_COUNT = 12'h02C;
 
   // bridge state seen at a pclk edge
@@ -769,6 +766,7 @@ module doppler_tb;
 
   // RANDOM TRAFFIC
   bit          traffic_paused = 1'b1;
+  int          random_beats_accepted = 0;
   logic [31:0] shadow [0:4];
 
   function automatic void shadow_reset();
@@ -814,6 +812,7 @@ module doppler_tb;
       end while (!accepted && !traffic_paused);
       s_axis_tvalid = 1'b0;
       if (accepted) begin
+        random_beats_accepted++;
         beat = s_axis_tlast ? 0 : beat + 1;
         if (beat >= length)
           beat = 0;
@@ -833,10 +832,11 @@ module doppler_tb;
         word = 1 + below(STREAM_APB, 7);
         address = 12'(word * 4);
         data = draw(STREAM_APB);
-        if (word == 1 && below(STREAM_APB, 2) == 0)
+        // keep taps above the threshold most of the time, so that tracks come alive
+        if (word == 1)
           data = 32'd8 + 32'(below(STREAM_APB, 8));
-        if (word == 2 && below(STREAM_APB, 2) == 0)
-          data = 32'(below(STREAM_APB, 4096));
+        if (word == 2 && below(STREAM_APB, 4) != 0)
+          data = 32'(below(STREAM_APB, 1 << 20));
         apb_transfer(1'b1, address, data);
         if (apb_outcome == NORMAL && word <= 4)
           shadow[word] = data & writable_bits(address);
@@ -1065,6 +1065,7 @@ module doppler_tb;
       clk_step();
 
     // both resets together at a random phase
+    $display("NOTE reset at cycle %0d after %0d beats in and %0d out", cycle, random_beats_accepted, beats_received);
     phase_ns = below(STREAM_MAIN, 4000) / 1000.0;
     #(phase_ns);
     traffic_paused = 1'b1;
@@ -1107,9 +1108,10 @@ module doppler_tb;
     fork
       random_beats();
     join_none
+    // resets during ingest and transform, post-processing, and sweeps
     random_round(300 + below(STREAM_MAIN, 1200));
-    random_round(2500 + below(STREAM_MAIN, 2500));
-    random_round(8400 + below(STREAM_MAIN, 1600));
+    random_round(8400 + below(STREAM_MAIN, 1000));
+    random_round(9500 + below(STREAM_MAIN, 3000));
     end_run();
   endtask
 
