@@ -928,6 +928,8 @@ module doppler_tb;
     real         delay_ns;
     bit          test_okay;
     bit          test_before_reset;
+    bit          request_landed;
+    realtime     test_setup_time;
     logic [31:0] test_data;
     string       what;
 
@@ -956,20 +958,20 @@ module doppler_tb;
     apb_transfer(write, ADDRESS_THRESHOLD, written);
     test_okay = (apb_error === 1'b0);
     test_data = apb_read_data;
-    test_before_reset = pin_fell && pin_fall_time < apb_setup_time;
-    if (apb_outcome == NORMAL && !pin_fell) begin
-      // The reset fell after the access completed, so it was a plain access.
-      if (!write && apb_read_data !== old_value)
-        fail($sformatf("%s: THRESHOLD read %h before the reset, expected %h", what, apb_read_data, old_value));
-    end
+    test_setup_time = apb_setup_time;
+    test_before_reset = pin_fell && pin_fall_time < test_setup_time;
     if (!write && test_okay && test_data !== old_value)
       fail($sformatf("%s: read completed with OKAY but returned %h, expected %h", what, test_data, old_value));
     if (test_okay && pin_fell && edges_since_fall(use_rst) > (use_rst ? 3 : 1))
       fail($sformatf("%s: access completed with OKAY %0d pclk edges after the reset fell", what, edges_since_fall(use_rst)));
 
-    // a write during the reset must be refused and have no effect
+    // A request raised by the first access cycle has passed the two request
+    // flops and one more clk edge well before the clk copy of presetn asserts.
     while (!pin_fell)
       pclk_step();
+    request_landed = write && !use_rst && pin_fall_time - test_setup_time > PCLK_NS + 5.0 * clk_ns;
+
+    // a write during the reset must be refused and have no effect
     while (pin_low(use_rst) && edges_since_fall(use_rst) < 4)
       pclk_step();
     if (pin_low(use_rst) && edges_since_fall(use_rst) <= 5) begin
@@ -994,9 +996,9 @@ module doppler_tb;
       expected_config = reset_value(ADDRESS_CLUSTER_CONFIG);
     end else begin
       expected_config = config_value;
-      if (!write)
+      if (!write || test_before_reset)
         expected_threshold = old_value;
-      else if (test_okay)
+      else if (test_okay || request_landed)
         expected_threshold = written;
       else
         either_value = 1'b1;
@@ -1012,9 +1014,7 @@ module doppler_tb;
     if (apb_outcome != NORMAL) begin
       fail($sformatf("%s: the third access after the reset was not clean", what));
     end else if (either_value) begin
-      if (test_before_reset && apb_read_data !== old_value)
-        fail($sformatf("%s: a write begun during presetn took effect (THRESHOLD %h)", what, apb_read_data));
-      else if (apb_read_data !== old_value && apb_read_data !== written)
+      if (apb_read_data !== old_value && apb_read_data !== written)
         fail($sformatf("%s: THRESHOLD reads %h, neither the old %h nor the written %h", what, apb_read_data, old_value, written));
       expected_threshold = apb_read_data;
     end else if (apb_read_data !== expected_threshold) begin
