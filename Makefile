@@ -10,9 +10,10 @@ SDC = constraints/doppler_func.sdc
 PINS = constraints/doppler_pins.csv
 STAMP = flow/stamp.sh
 
-# The outline follows the synthesized area; see the floorplan notes.
+# The outline follows the synthesized area; see the floorplan notes and 'make outline'.
 DIE_WIDTH ?= 186.624
 DIE_HEIGHT ?= 116.64
+GROWTH ?= 1.2
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))' 2>/dev/null \
 	|| ls rtl/*.sv | grep -v '_column\.sv$$')
@@ -21,7 +22,7 @@ FLOW_COMMON = flow/settings.tcl flow/setup.tcl
 STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan pdn place check check-flow check-floorplan check-floorplan-cases equivalence early picture FORCE
+.PHONY: all synth floorplan pdn place outline check check-flow check-floorplan check-floorplan-cases equivalence early picture FORCE
 all: place
 
 # SYNTHESIS
@@ -69,6 +70,9 @@ $(BUILD)/place/doppler.odb: $(BUILD)/place/inputs.sha256 $(BUILD)/pdn/doppler.od
 	@cat $(@D)/summary.rpt
 
 place: $(BUILD)/place/doppler.odb
+
+outline: $(BUILD)/place/doppler.odb
+	@python3 flow/outline.py $(BUILD) $(GROWTH)
 
 # CHECKS
 # The floorplan check and the picture run in OpenROAD itself, which reads the placed DEF.

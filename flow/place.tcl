@@ -29,11 +29,16 @@ optimize_mirroring
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.rpt
-report_wns -digits 1 > $reports/summary.rpt
+file delete $reports/ports.rpt
+report_worst_slack -max -digits 1 > $reports/summary.rpt
+report_wns -digits 1 >> $reports/summary.rpt
 report_tns -digits 1 >> $reports/summary.rpt
 report_worst_slack -min -digits 1 >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 report_cell_usage -verbose > $reports/cell_usage.rpt
+foreach ports {s_axis_* m_axis_* slot_in* slot_out* apb_*} {
+    report_checks -path_delay max -through [get_ports $ports] -format end -digits 1 >> $reports/ports.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 # Input delays are left out on purpose: the asynchronous resets have a bound instead.
 check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock \
