@@ -285,7 +285,6 @@ module doppler #(
 
   logic                group_valid;
   logic [4:0]          group_index;
-  logic                group_last;
   logic [LANES*40-1:0] group_re;
   logic [LANES*40-1:0] group_im;
   logic [1:0]          profile_antenna;
@@ -315,7 +314,6 @@ module doppler #(
     .lanes_busy      (lanes_busy),
     .group_valid     (group_valid),
     .group_index     (group_index),
-    .group_last      (group_last),
     .group_re        (group_re),
     .group_im        (group_im),
     .profile_antenna (profile_antenna),
@@ -418,7 +416,7 @@ module doppler #(
 
   logic       slot_strobe;
   logic [3:0] symbol_index;
-  logic [9:0] slot_number;
+  logic [1:0] slot_number;
 
   slot_timing u_slot_timing (
     .clk           (clk),
@@ -456,11 +454,10 @@ module doppler #(
   logic                 track_doppler_valid;
   logic [31:0]          track_step;
 
-  // The cluster reads only the peak field of an entry and slot numbers
-  // modulo 4, and tap_round counts groups without group_last.
+  // The cluster reads only the peak field of an entry
   logic unused_fields;
 
-  assign unused_fields = ^{history_read_data[27:6], slot_number[9:2], group_last};
+  assign unused_fields = ^{history_read_data[27:6]};
 
   cluster u_cluster (
     .clk                       (post_clk),
@@ -476,7 +473,7 @@ module doppler #(
     .window                    (window),
     .spacing                   (spacing),
     .slot_strobe               (slot_strobe),
-    .slot_number               (slot_number[1:0]),
+    .slot_number               (slot_number),
     .hold                      (hold),
     .hold_antenna              (hold_antenna),
     .post_read                 (post_read),

@@ -7,7 +7,7 @@ module slot_timing (
   output logic        symbol_strobe,
   output logic        slot_strobe,
   output logic [3:0]  symbol_index,
-  output logic [9:0]  slot_number
+  output logic [1:0]  slot_number     // slot number modulo 4
 );
 
   // BUS REGISTER
@@ -31,7 +31,7 @@ module slot_timing (
     if (rst) begin
       slot_number <= '0;
     end else if (slot_strobe) begin
-      slot_number <= slot_out[15:6];
+      slot_number <= slot_out[7:6];
     end
   end
 

@@ -30,7 +30,6 @@ module transform #(
   // Results
   output logic                  group_valid,
   output logic [4:0]            group_index,
-  output logic                  group_last,
   output logic [LANES*40-1:0]   group_re,
   output logic [LANES*40-1:0]   group_im,
   output logic [1:0]            profile_antenna,
@@ -226,7 +225,6 @@ module transform #(
   // Taken at the group's last sample and shown with its results, so that the next block can start
   // while the last group is still in the lanes.
   logic [4:0] finish_group;
-  logic       finish_last;
   logic [1:0] finish_antenna;
   logic [5:0] finish_symbol;
   logic [4:0] finish_shift;
@@ -234,7 +232,6 @@ module transform #(
   always_ff @(posedge clk)
     if (group_end) begin
       finish_group   <= group;
-      finish_last    <= block_end;
       finish_antenna <= antenna;
       finish_symbol  <= symbol;
       finish_shift   <= shift;
@@ -249,7 +246,6 @@ module transform #(
   always_ff @(posedge clk)
     if (|result_valid) begin
       group_index     <= finish_group;
-      group_last      <= finish_last;
       profile_antenna <= finish_antenna;
       profile_symbol  <= finish_symbol;
       profile_shift   <= finish_shift;

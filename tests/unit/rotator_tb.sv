@@ -31,7 +31,7 @@ module rotator_tb;
   logic              symbol_strobe;
   logic              slot_strobe;
   logic [3:0]        symbol_index;
-  logic [9:0]        slot_number;
+  logic [1:0]        slot_number;
   logic [15:0]       track_live;
   logic              track_new;
   logic [3:0]        track_new_index;

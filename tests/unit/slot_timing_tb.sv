@@ -10,7 +10,7 @@ module slot_timing_tb;
   logic        symbol_strobe;
   logic        slot_strobe;
   logic [3:0]  symbol_index;
-  logic [9:0]  slot_number;
+  logic [1:0]  slot_number;
 
   slot_timing dut (
     .clk           (clk),
@@ -78,7 +78,7 @@ module slot_timing_tb;
       if (symbol_strobe !== expected_out[0] || slot_strobe !== expected_out[1]) begin
         fail("strobes do not follow the registered bus");
       end
-      if (!rst && slot_number !== expected_slot) begin
+      if (!rst && slot_number !== expected_slot[1:0]) begin
         fail($sformatf("slot_number %0d, expected %0d", slot_number, expected_slot));
       end
       if (index_known && symbol_index !== expected_index) begin

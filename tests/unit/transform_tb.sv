@@ -77,7 +77,6 @@ module transform_check #(
   logic                hold;
   logic                group_valid;
   logic [4:0]          group_index;
-  logic                group_last;
   logic [LANES*40-1:0] group_re;
   logic [LANES*40-1:0] group_im;
   logic [1:0]          profile_antenna;
@@ -332,12 +331,12 @@ module transform_check #(
     if (group_valid) begin
       if (group_index == 0)
         current_block = profile_queue.pop_front();
-      if (group_index != group_count % GROUPS || group_last != (group_index == GROUPS - 1) ||
+      if (group_index != group_count % GROUPS ||
           profile_antenna != block_antenna_of[current_block] || profile_symbol != block_symbol_of[current_block] ||
           profile_shift != block_shift_of[current_block]) begin
         failed++;
-        $error("L=%0d: group %0d tagged %0d last %0b antenna %0d symbol %0d shift %0d", LANES, group_count,
-               group_index, group_last, profile_antenna, profile_symbol, profile_shift);
+        $error("L=%0d: group %0d tagged %0d antenna %0d symbol %0d shift %0d", LANES, group_count,
+               group_index, profile_antenna, profile_symbol, profile_shift);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         int k;
