@@ -130,8 +130,8 @@ registered and does not depend on ``s_axis_tvalid`` in the same cycle.
   is accepted one cycle later.
 * A malformed block is rejected as the specification's "Ingest" section
   states. Rejection never stalls the stream.
-* While ``rst_n`` is low, and until at most 6 cycles after it rises,
-  ``s_axis_tready`` is low.
+* From the fifth rising ``clk`` edge after ``rst_n`` falls until at most 6
+  cycles after it rises, ``s_axis_tready`` is low.
 
 At full rate a block is accepted in 256 cycles, and the transform needs
 512 ceil(64/L) cycles for it (8,192 at L = 4), so after the first two blocks
@@ -151,8 +151,8 @@ the beat is accepted.
   is {track[1:0], antenna[1:0], OFDM symbol index[3:0]}.
 * The first beat leaves within 24 cycles of the strobe and each further beat
   within 24 cycles of the one before, while ``m_axis_tready`` is high.
-* While ``rst_n`` is low, ``m_axis_tvalid`` is low, and beats waiting in the
-  skid buffer are lost.
+* From the fifth rising ``clk`` edge after ``rst_n`` falls, ``m_axis_tvalid``
+  is low, and beats waiting in the skid buffer are lost.
 
 Slot-timing bus
 ---------------

@@ -11,7 +11,11 @@ behaviour itself is defined in the specification.
 Conventions
 -----------
 
-* Every unit runs on ``clk`` except ``apb_bridge`` (``pclk``).
+* Every unit runs on ``clk`` except ``apb_bridge`` (``pclk``). The lanes
+  run on the gated ``lane_clk`` inside ``transform``, post-processing on its
+  gated clock with the history valid bits on ``clk_free`` (the ungated
+  clock, because slot strobes clear them at any time), and the rotator on its
+  gated clock.
 * Resets inside a domain are active high, synchronous and named ``rst``
   at the unit. The top feeds each unit from the registered fan-out of the
   synchronized reset. Data registers have no reset.
@@ -163,12 +167,8 @@ transform to buffers, lanes and tap_round
      - pulse: the accumulators of one group are ready
    * - ``group_index``
      - out
-     - 4
-     - g; lane l holds tap gL + l
-   * - ``group_last``
-     - out
-     - 1
-     - the last group of the profile
+     - 5
+     - g; lane l holds tap gL + l (22 groups at L = 3)
    * - ``group_re``, ``group_im``
      - out
      - L x 40 each
@@ -253,14 +253,16 @@ slot_timing
 
 Outputs ``slot_out`` (24, registered), ``symbol_strobe`` and ``slot_strobe``
 (pulses from the registered copy), ``symbol_index`` (4) and ``slot_number``
-(10, updated at each slot strobe, 0 after ``rst_n``).
+(the slot number modulo 4, 2 bits, updated at each slot strobe, 0 after
+``rst_n``).
 
 rotator to axis_out
 ~~~~~~~~~~~~~~~~~~~
 
 ``beat_valid``, ``beat_ready``, ``beat_data`` (48), ``beat_user`` (8) and
 ``beat_last``. A beat has entered the buffer in a cycle with both valid and
-ready high. The rotator reports ``overrun`` (pulse) and the Doppler, step and
+ready high. Unlike other requests, a waiting beat is withdrawn without a
+handshake when its sweep is abandoned. The rotator reports ``overrun`` (pulse) and the Doppler, step and
 Doppler-valid bits of all 16 tracks for the register file.
 
 register file

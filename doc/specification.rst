@@ -254,6 +254,11 @@ in index order:
 * ``m_axis_tuser`` = {t, a, OFDM symbol index};
 * ``m_axis_tlast`` on the sweep's last beat.
 
+A beat carries the phase and Doppler that its track holds when the sweep
+reaches it, so a track update during a sweep shows in that sweep's later
+beats. A track allocation clears the phase, the Doppler and its valid bit,
+and keeps the step until the correlation writes the new one.
+
 A symbol strobe with no live track sends nothing. The slot strobe comes
 together with the symbol strobe of symbol 0, and that sweep takes the live
 tracks as they were before the slot strobe's clearing.
@@ -343,7 +348,7 @@ fan-out stages.
      - ``clk`` domain
      - ``pclk`` domain
    * - ``rst_n`` low
-     - data path, register file and handshake cleared; ``s_axis_tready`` and ``m_axis_tvalid`` low
+     - data path, register file and handshake cleared; ``s_axis_tready`` and ``m_axis_tvalid`` low from the fifth rising ``clk`` edge after ``rst_n`` falls
      - bridge cleared; each access ends in its first access cycle with ``apb_pslverr`` set, sends no request and has no effect
    * - ``presetn`` low
      - handshake flops cleared; data path and registers keep running and keep their values
@@ -357,7 +362,8 @@ access in its first access cycle with ``apb_pready`` and ``apb_pslverr`` high
 and ``apb_prdata`` zero. An access that is in progress when a reset asserts
 ends so in the first ``pclk`` cycle after that reset's ``pclk`` copy asserts,
 unless it completed before. A write whose request reached the register file
-before ``rst_n`` asserted is undone by the reset. A write in progress when
+before ``rst_n`` asserted is undone by the reset, and a read that completes
+with OKAY as ``rst_n`` asserts returns the value from before the reset. A write in progress when
 ``presetn`` asserts takes effect if its request reached the register file
 before the ``clk`` copy of ``presetn`` asserted, and not otherwise. After
 either reset no request is pending on either side, so no access is replayed
