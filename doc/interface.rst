@@ -134,7 +134,7 @@ registered and does not depend on ``s_axis_tvalid`` in the same cycle.
   cycles after it rises, ``s_axis_tready`` is low.
 
 At full rate a block is accepted in 256 cycles, and the transform needs
-512 ceil(64/L) cycles for it (8,192 at L = 4), so after the first two blocks
+512 ceil(64/L) cycles for it (5,632 at L = 6), so after the first two blocks
 the stream is paced by the transform.
 
 Phasor stream (east)

@@ -37,7 +37,7 @@ Names and parameters
    * - modes
      - ``func``, ``shift`` (scan shift, both clocks at 100 MHz)
    * - lanes of the transform
-     - ``LANES`` (L, 3 to 6, default 4)
+     - ``LANES`` (L, 3 to 6, default 6, set at the first synthesis)
 
 Ports
 -----
@@ -113,7 +113,7 @@ and lanes whose tap would exceed 63 stay idle in the last group. A group takes
 512 cycles (one estimate a cycle, one buffer word every two cycles), groups
 follow each other without a gap, and the next block follows the last group
 without a gap when its buffer is full. A profile therefore takes
-512 ceil(64/L) cycles (8,192 at L = 4), and a block's buffer is released when
+512 ceil(64/L) cycles (5,632 at L = 6), and a block's buffer is released when
 its last word has been read for the last group.
 
 The twiddle is w(m) = c + jd with c = C(m) and d = -S(m), that is
@@ -405,7 +405,13 @@ stitched by location (chains 0 to 6 on ``clk``, chain 7 on ``pclk``). In
 Throughput and latency
 ----------------------
 
-The stated throughput is one group of L taps every 512 cycles. With blocks
+The stated throughput is one group of L taps every 512 cycles.
+
+The first synthesis at L = 4 gave 39,034 cells, and its placement 40,441
+standard cells without taps. Each lane with its twiddle unit adds about 5,000
+cells, so L = 6 comes nearest the planned 50,000 placed cells (about 50,500),
+and it is the design's default. At L = 6 the last group computes taps 60 to
+63 on four lanes and leaves two idle. With blocks
 supplied at full rate, the number of cycles from the first accepted beat to
 the last tap written, divided by the groups completed, is at most 520 over
 eight reference symbols of four antennas. A block takes 256 cycles to load,

@@ -34,8 +34,12 @@ def require(condition, message):
 
 # CASE BUILDER
 
+# The design's default of LANES, which sets the transform's timing
+DESIGN_LANES = 6
+
+
 class Builder:
-    def __init__(self, seed, lanes=4, first_slot=5):
+    def __init__(self, seed, lanes=DESIGN_LANES, first_slot=5):
         self.stimulus = Stimulus(lanes)
         self.random = random.Random(seed)
         self.ofdm_symbol = -1

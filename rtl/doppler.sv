@@ -1,6 +1,6 @@
 // Per-path Doppler estimator of one carrier, the partition hardened on ASAP7.
 module doppler #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

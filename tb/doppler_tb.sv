@@ -3,7 +3,7 @@
 module doppler_tb;
 
   // CONSTANTS
-  localparam int  LANES = 4;                          // design default
+  localparam int  LANES = 6;                          // design default
   localparam int  GROUPS_PER_PROFILE = (64 + LANES - 1) / LANES;
   localparam real GROUP_CYCLES_LIMIT = 520.0;
   localparam real PCLK_NS = 4.0;
