@@ -14,3 +14,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 # The equivalence step under the checker's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# Simulation: Poppy runs the unit tests in four states.
+SIM = poppy sim
+TOOL_CHECK = tools/check_tools.sh
