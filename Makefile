@@ -10,16 +10,16 @@ SDC = constraints/doppler_func.sdc
 PINS = constraints/doppler_pins.csv
 STAMP = flow/stamp.sh
 
-# The outline follows the synthesized area; see the floorplan notes and 'make outline'.
-DIE_WIDTH ?= 186.624
-DIE_HEIGHT ?= 116.64
+# The outline is set in flow/settings.tcl; DIE_WIDTH and DIE_HEIGHT override it for a trial,
+# and 'make outline' sizes it from the last synthesis for a growth of GROWTH.
 GROWTH ?= 1.2
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))' 2>/dev/null \
 	|| ls rtl/*.sv | grep -v '_column\.sv$$')
 
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
-STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
+	$(if $(DIE_WIDTH),DIE_WIDTH=$(DIE_WIDTH)) $(if $(DIE_HEIGHT),DIE_HEIGHT=$(DIE_HEIGHT))
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan pdn place outline check check-flow check-floorplan check-floorplan-cases equivalence early picture FORCE

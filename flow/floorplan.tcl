@@ -24,14 +24,16 @@ source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set sram_height 42.0
 set history_width 14.63
+set sram_width 16.72
 set top_edge [expr {$die_height - $sram_height}]
+set east_banks [expr {$bank_column + $sram_width + 0.02}]
 set macro_places [dict create \
-    u_pingpong_0 [list 15.12 0 MY] \
-    u_pingpong_1 [list 15.12 $top_edge MY] \
-    u_bank_0 [list 110.16 0 R0] \
-    u_bank_1 [list 126.90 0 MY] \
-    u_bank_2 [list 110.16 $top_edge R0] \
-    u_bank_3 [list 126.90 $top_edge MY] \
+    u_pingpong_0 [list $pingpong_column 0 MY] \
+    u_pingpong_1 [list $pingpong_column $top_edge MY] \
+    u_bank_0 [list $bank_column 0 R0] \
+    u_bank_1 [list $east_banks 0 MY] \
+    u_bank_2 [list $bank_column $top_edge R0] \
+    u_bank_3 [list $east_banks $top_edge MY] \
     u_history [list [expr {$die_width - $history_width}] 0 R0]]
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 if {[llength $macros] != [dict size $macro_places]} {
@@ -79,7 +81,8 @@ foreach bterm [$block getBTerms] {
 # Rows stop 2 um short of every macro. The channel between the bank pairs has pins on neither
 # side and carries the taps east over its full width, so global placement keeps it free.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-create_blockage -region [list 110.16 [expr {$sram_height + $macro_halo}] 143.62 [expr {$top_edge - $macro_halo}]] -soft
+create_blockage -region [list $bank_column [expr {$sram_height + $macro_halo}] \
+    [expr {$east_banks + $sram_width}] [expr {$top_edge - $macro_halo}]] -soft
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell

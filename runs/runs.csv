@@ -1,2 +1,3 @@
 run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
 001-first-placement,placement,46.0,0,-9.5,0.099,,10277
+002-six-lanes,placement,29.2,0,-10.8,0.100,,11671

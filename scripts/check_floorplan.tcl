@@ -60,15 +60,14 @@ result slvt_share [expr {$share <= 0.28}] [format "%d of %d logic cells SLVT, %.
 
 # MACROS
 # Memory, band in x, pin side, and whether it sits at the south or north edge.
-set plan {
-    u_pingpong_0 {15 32 east south}
-    u_pingpong_1 {15 32 east north}
-    u_bank_0 {110 145 west south}
-    u_bank_1 {110 145 east south}
-    u_bank_2 {110 145 west north}
-    u_bank_3 {110 145 east north}
-    u_history {145 187 west south}
-}
+set plan [list \
+    u_pingpong_0 {15 32 east south} \
+    u_pingpong_1 {15 32 east north} \
+    u_bank_0 {110 150 west south} \
+    u_bank_1 {110 150 east south} \
+    u_bank_2 {110 150 west north} \
+    u_bank_3 {110 150 east north} \
+    u_history [list 145 $width west south]]
 result macro_count [expr {[llength $macros] == [dict size $plan]}] "[llength $macros] macros, [dict size $plan] planned"
 foreach inst $macros {
     set name [$inst getName]
