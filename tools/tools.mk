@@ -7,7 +7,7 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 PLACE_HOOK = tools/hooks/place.tcl
 
-# Equivalence: eqcheck, prepared by the project's script; it takes WORK_DIR NETLIST RTL_FILES...
+# Equivalence: eqcheck, prepared by the project's script; it takes WORK_DIR NETLIST STAGES_DIR RTL_FILES...
 EQUIV_RUN = tools/eqcheck.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
