@@ -18,8 +18,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS
 # The ping-pong buffers sit between ingest and the lanes with their pins facing the lanes.
-# The banks stand in two columns at 110 um, back to back, with the western pair facing the
-# lanes and the eastern pair facing the cluster unit; the channel between the southern and
+# The banks stand in two columns where the lanes end, back to back: the western pair faces
+# the lanes and the eastern pair the cluster unit, and the channel between the southern and
 # northern pairs carries the taps east. The history table takes the south-east corner.
 set block [ord::get_db_block]
 set sram_height 42.0
