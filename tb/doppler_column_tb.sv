@@ -307,13 +307,11 @@ module doppler_column_tb;
       read_expect(copy, ADDRESS_INGEST_ERRORS, 32'(copy + 1));
 
     // one good block each, then a symbol strobe
-    fork
-      for (int copy = 0; copy < COPIES; copy++)
-        fork
-          automatic int lane = copy;
-          send_block(lane, 256, 3 + lane);
-        join_none
-    join
+    for (int copy = 0; copy < COPIES; copy++)
+      fork
+        automatic int lane = copy;
+        send_block(lane, 256, 3 + lane);
+      join_none
     wait (cycle >= 12000);
     for (int copy = 0; copy < COPIES; copy++) begin
       read_expect(copy, ADDRESS_PROFILE_COUNT, 32'd1);
