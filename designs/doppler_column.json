@@ -68,11 +68,17 @@
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [
+    "doppler",
     "fakeram_256x64",
     "fakeram7_64x28"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/doppler_column_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
