@@ -18,3 +18,8 @@ eqcheck: equivalence
 # Simulation: Poppy runs the unit tests in four states.
 SIM = poppy sim
 TOOL_CHECK = tools/check_tools.sh
+
+# Netlist and reset checks: each takes the bench's top module, then files and plusargs.
+# Netlists run from X on the kit's cell models with their timing left out.
+SIM_RTL_RUN = $(SIM) --timescale 1ns/1ps --threads $(SIM_THREADS) --top
+SIM_NETLIST_RUN = $(SIM) -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --top
