@@ -113,3 +113,4 @@ picture: $(BUILD)/place/doppler.odb
 	DEF=$(BUILD)/place/doppler.def IMAGE=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 include ci.mk
+include flow/simchecks.mk
