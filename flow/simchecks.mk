@@ -4,10 +4,11 @@ FINAL_NETLIST = $(BUILD)/finish/doppler.v
 SIMCHECK_NETLIST = $(SIMCHECK_DIR)/doppler.v
 KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 CELL_MODELS = $(SIMCHECK_DIR)/cells/asap7_cells.v
-SIMCHECK_ENV = SIM_NETLIST_RUN="$(SIM_NETLIST_RUN)" CELL_MODELS=$(CELL_MODELS)
+SIMCHECK_ENV = SIM_RTL_RUN="$(SIM_RTL_RUN)" SIM_NETLIST_RUN="$(SIM_NETLIST_RUN)" CELL_MODELS=$(CELL_MODELS)
 SCAN_CASES = $(wildcard tests/cases/scan_shift/*.damage)
+RESET_CASES = $(wildcard tests/cases/reset_xcheck/*.sed)
 
-.PHONY: scan-shift scan-shift-cases
+.PHONY: scan-shift scan-shift-cases reset-xcheck reset-xcheck-cases
 
 # INPUTS
 # The kit models its cells at the regular threshold only. The netlist uses the L and SL
@@ -42,5 +43,34 @@ scan-shift-cases: $(SIMCHECK_NETLIST) $(CELL_MODELS)
 		while read -r line; do \
 			grep -qF -- "$$line" $$out/run.log || { echo "FAIL $$case: no line '$$line' in $$out/run.log"; exit 1; }; \
 		done < $${case%.damage}.expected; \
+		echo "PASS $$case: caught"; \
+	done
+
+# RESET X CHECK
+# Both runs go ahead even when the first fails.
+reset-xcheck: $(SIMCHECK_NETLIST) $(CELL_MODELS)
+	@status=0; \
+	$(SIMCHECK_ENV) sh scripts/reset_xcheck.sh rtl $(SIMCHECK_DIR)/reset_rtl $(RTL_FILES) || status=1; \
+	$(SIMCHECK_ENV) sh scripts/reset_xcheck.sh netlist $(SIMCHECK_DIR)/reset_netlist $(SIMCHECK_NETLIST) || status=1; \
+	exit $$status
+
+# Each case is a sed script whose first line names the RTL file that it edits. The edited
+# copy stays in the build folder.
+reset-xcheck-cases:
+	@test -n "$(RESET_CASES)" || { echo "FAIL no cases in tests/cases/reset_xcheck"; exit 1; }
+	@for case in $(RESET_CASES); do \
+		out=$(SIMCHECK_DIR)/reset_$$(basename $$case .sed); \
+		mkdir -p $$out; \
+		source=$$(sed -n '1s/^# *//p' $$case); \
+		copy=$$out/$$(basename $$source); \
+		files=" $(RTL_FILES) "; \
+		case "$$files" in *" $$source "*) ;; *) echo "FAIL $$case: $$source is not an RTL file"; exit 1;; esac; \
+		sed -f $$case $$source > $$copy || exit 1; \
+		if cmp -s $$source $$copy; then echo "FAIL $$case: it leaves $$source as it is"; exit 1; fi; \
+		if $(SIMCHECK_ENV) sh scripts/reset_xcheck.sh rtl $$out $${files/ $$source / $$copy } > $$out/run.log 2>&1; then \
+			echo "FAIL $$case: the check passed"; exit 1; fi; \
+		while read -r line; do \
+			grep -qF -- "$$line" $$out/run.log || { echo "FAIL $$case: no line '$$line' in $$out/run.log"; exit 1; }; \
+		done < $${case%.sed}.expected; \
 		echo "PASS $$case: caught"; \
 	done

@@ -1,0 +1,2 @@
+# rtl/ingest.sv
+/^ *fill *<= 1'b0;$/d
