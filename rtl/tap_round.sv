@@ -218,8 +218,13 @@ module tap_round #(
       if (writing & bank_address[4:0] == 5'd0)
         position_valid[write_slot] <= 1'b0;
       if (writing & bank_address[4:0] == 5'd31) begin
-        position_valid[write_slot]             <= 1'b1;
-        position_number[write_slot * 6 +: 6]   <= write_symbol;
+        position_valid[write_slot] <= 1'b1;
+        // One decoded write per slot, with a constant select each. The
+        // variable write_slot * 6 select became a negative-offset part-select
+        // in the read netlist, which Verilator evaluates wrongly.
+        for (int slot = 0; slot < 32; slot++)
+          if (write_slot == 5'(slot))
+            position_number[slot * 6 +: 6] <= write_symbol;
       end
     end
 
