@@ -136,7 +136,15 @@ module rotator (
     if (start) begin
       beat_track   <= next_track;
       beat_doppler <= doppler[next_track];
-      beat_last    <= remaining == '0;
+    end
+  end
+
+  // The last flag reaches m_axis_tlast through the idle skid entries, so it is reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_last <= 1'b0;
+    end else if (start) begin
+      beat_last <= remaining == '0;
     end
   end
 
