@@ -114,3 +114,4 @@ picture: $(BUILD)/place/doppler.odb
 		openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 include ci.mk
 include flow/simchecks.mk
+include flow/backend.mk
