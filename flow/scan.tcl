@@ -129,11 +129,21 @@ proc stitch_scan_chains {chain_clocks} {
             }
         }
 
-        # The RTL ties scan_out low; the port moves to the last flop's output.
+        # The RTL ties scan_out low; the port moves to the last flop's output, behind an
+        # AND with test_mode, so that the functional mode sees a known and quiet pin.
         set port [$block findBTerm "scan_out\[$index\]"]
         set tied [$port getNet]
         $port disconnect
-        $port connect $previous
+        set last [lindex $chain end]
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+        set box [$last getBBox]
+        $gate setLocation [$box xMin] [$box yMin]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+        set output [odb::dbNet_create $block "scan_out_gated_$index"]
+        [$gate findITerm Y] connect $output
+        $port connect $output
         foreach iterm [$tied getITerms] {
             set driver [$iterm getInst]
             if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }

@@ -182,7 +182,7 @@ foreach inst [$block getInsts] {
 result scan_swap [expr {[llength $plain] == 0}] "[dict size $scan] scan flops, [llength $plain] plain flops without an asynchronous reset"
 
 # Cell pins and port names reached from a net through buffers and inverters alone, which
-# repair may have put in.
+# repair may have put in, and through the AND with test_mode in front of each scan output.
 proc reached_pins {net} {
     set found {}
     set ports {}
@@ -193,7 +193,9 @@ proc reached_pins {net} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set gate_of_test [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"
+                    && [[$inst findITerm B] getNet] eq [[[ord::get_db_block] findBTerm test_mode] getNet]}]
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || $gate_of_test} {
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} { lappend next $out }
                 } else {

@@ -183,7 +183,19 @@ def next_links(netlist, net):
                 output = netlist.pin_net(name, "Y")
                 if output:
                     queue.append((output, inversions + is_inverter(cell)))
+            elif is_test_gate(netlist, name, pin):
+                output = netlist.pin_net(name, "Y")
+                if output:
+                    queue.append((output, inversions))
     return found
+
+
+# Each scan output leaves through an AND with test_mode, which passes the chain in test mode.
+def is_test_gate(netlist, name, pin):
+    if not netlist.cell(name).startswith("AND2") or pin != "A":
+        return False
+    other = netlist.pin_net(name, "B")
+    return other is not None and source_port(netlist, other, through_gates=False) == "test_mode"
 
 
 def band_lengths(total, count):
