@@ -11,9 +11,10 @@ check-tools:
 
 # Bench, mutants and coverage on the RTL, judged by the sign-off command
 signoff-function:
-	signoff run signoff/doppler.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/signoff-function
+	signoff run signoff/doppler.toml -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/signoff-function
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 8
 
 unit-tests:
 	SIM="$(SIM)" sh tests/unit/run.sh
