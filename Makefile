@@ -115,3 +115,4 @@ picture: $(BUILD)/place/doppler.odb
 include ci.mk
 include flow/simchecks.mk
 include flow/backend.mk
+include flow/column.mk

@@ -1,0 +1,177 @@
+include tools/column.mk
+
+COLUMN_BUILD = build/doppler_column
+COLUMN_SDC = constraints/doppler_column_func.sdc
+COLUMN_CONFIG = signoff/doppler_column.toml
+COLUMN_PLATFORM = $(FLOW_HOME)/platforms/asap7
+COLUMN_KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/doppler_column.json"))["files"]))')
+COLUMN_COMMON = flow/settings.tcl flow/column/setup.tcl
+COLUMN_CORES ?= 7-14
+COLUMN_PINNED = taskset -c $(COLUMN_CORES)
+COLUMN_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(BUILD)) THREADS=$(THREADS)
+COLUMN_RUN = $(COLUMN_PINNED) $(PNR_RUN)
+
+# The partition's views, GDS and parasitics are read here and never made: they enter the
+# content stamps, not the prerequisites, so that no rule of the partition runs from here.
+# Its timing view, where it exists, stands for the instances in synthesis.
+PARTITION_VIEWS = $(BUILD)/views
+PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/doppler_ss.lib)
+PARTITION_GDS = $(BUILD)/finish/doppler.gds
+PARTITION_FINAL = $(BUILD)/finish/doppler.v $(BUILD)/finish/doppler.spef
+
+# The grid drop takes this power for every instance until the partition's own figure is
+# known: 10% activity at the inputs at TT, from the routed partition.
+PARTITION_POWER_MW ?= 169
+
+.PHONY: column column-synth early-column column-floorplan column-pdn column-clock column-route column-finish \
+	column-gds column-picture flat-timing flat-timing-fails
+
+column: column-gds column-picture
+
+# SYNTHESIS
+$(COLUMN_BUILD)/synth/inputs.sha256: FORCE
+	@$(STAMP) $@ $(COLUMN_RTL) $(COLUMN_SDC) tools/synth_column.tcl $(PARTITION_LIB) "=$(SYNTH_VERSION)"
+
+$(COLUMN_BUILD)/synth/doppler_column.v: $(COLUMN_BUILD)/synth/inputs.sha256
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) $(COLUMN_SYNTH_RUN) $(@D) $(COLUMN_SDC) $(or $(PARTITION_LIB),-) $(COLUMN_RTL) \
+		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/results.rpt
+
+column-synth: $(COLUMN_BUILD)/synth/doppler_column.v
+
+# Constraints and budgets at the column's pins, on the netlist from synthesis. Without the
+# partition's views the instances have the ports of their RTL.
+early-column: $(COLUMN_BUILD)/synth/doppler_column.v
+	signoff run $(COLUMN_CONFIG) --early $< --out $(COLUMN_BUILD)/early
+
+# ABSTRACT
+$(COLUMN_BUILD)/abstract/inputs.sha256: FORCE
+	@$(STAMP) $@ $(PARTITION_VIEWS)/doppler.lef flow/column/abstract.py
+
+$(COLUMN_BUILD)/abstract/doppler.lef: $(COLUMN_BUILD)/abstract/inputs.sha256
+	python3 flow/column/abstract.py $(PARTITION_VIEWS)/doppler.lef $@ M9
+
+# FLOORPLAN
+$(COLUMN_BUILD)/floorplan/inputs.sha256: $(COLUMN_BUILD)/synth/inputs.sha256 $(COLUMN_BUILD)/abstract/doppler.lef FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/floorplan.tcl $(COLUMN_BUILD)/abstract/doppler.lef \
+		$(PARTITION_LIB) "=$(PNR_VERSION)"
+
+$(COLUMN_BUILD)/floorplan/doppler_column.odb: $(COLUMN_BUILD)/floorplan/inputs.sha256 $(COLUMN_BUILD)/synth/doppler_column.v
+	@mkdir -p $(@D)
+	$(COLUMN_ENV) NETLIST=$(COLUMN_BUILD)/synth/doppler_column.v RESULTS=$(@D) $(COLUMN_RUN) flow/column/floorplan.tcl \
+		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+
+column-floorplan: $(COLUMN_BUILD)/floorplan/doppler_column.odb
+
+# POWER GRID
+$(COLUMN_BUILD)/pdn/inputs.sha256: $(COLUMN_BUILD)/floorplan/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/pdn.tcl "=$(PNR_VERSION)"
+
+$(COLUMN_BUILD)/pdn/doppler_column.odb: $(COLUMN_BUILD)/pdn/inputs.sha256 $(COLUMN_BUILD)/floorplan/doppler_column.odb
+	@mkdir -p $(@D)
+	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/floorplan/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) flow/column/pdn.tcl \
+		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/checks.rpt; ! grep -q FAIL $(@D)/checks.rpt
+
+column-pdn: $(COLUMN_BUILD)/pdn/doppler_column.odb
+
+# Every bump of the sign-off configuration must land on an M9 wire of its net.
+$(COLUMN_BUILD)/bumps/VDD.vsrc: $(COLUMN_CONFIG) flow/column/bumps.py $(COLUMN_BUILD)/pdn/doppler_column.odb
+	python3 flow/column/bumps.py $(COLUMN_CONFIG) $(COLUMN_BUILD)/pdn/doppler_column.def 0.63 $(@D)
+
+# CLOCK SPINES
+$(COLUMN_BUILD)/clock/inputs.sha256: $(COLUMN_BUILD)/pdn/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/clock.tcl $(COLUMN_SDC) "=$(PNR_VERSION)"
+
+$(COLUMN_BUILD)/clock/doppler_column.odb: $(COLUMN_BUILD)/clock/inputs.sha256 $(COLUMN_BUILD)/pdn/doppler_column.odb
+	@mkdir -p $(@D)
+	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/pdn/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) flow/column/clock.tcl \
+		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/spine.rpt
+
+column-clock: $(COLUMN_BUILD)/clock/doppler_column.odb
+
+# ROUTING
+$(COLUMN_BUILD)/route/inputs.sha256: $(COLUMN_BUILD)/clock/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/route.tcl $(COLUMN_SDC) "=$(PNR_VERSION)"
+
+$(COLUMN_BUILD)/route/doppler_column.odb: $(COLUMN_BUILD)/route/inputs.sha256 $(COLUMN_BUILD)/clock/doppler_column.odb
+	@mkdir -p $(@D)
+	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/clock/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) flow/column/route.tcl \
+		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@echo "router violations: $$(grep -c '^violation type' $(@D)/drc.rpt)"
+
+column-route: $(COLUMN_BUILD)/route/doppler_column.odb
+
+# FILL, OUTPUTS, SPINE SKEW AND GRID DROP
+$(COLUMN_BUILD)/finish/inputs.sha256: $(COLUMN_BUILD)/route/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/finish.tcl $(COLUMN_SDC) $(COLUMN_CONFIG) \
+		"=$(PNR_VERSION)" "=partition power $(PARTITION_POWER_MW) mW"
+
+$(COLUMN_BUILD)/finish/doppler_column.odb: $(COLUMN_BUILD)/finish/inputs.sha256 $(COLUMN_BUILD)/route/doppler_column.odb \
+		$(COLUMN_BUILD)/bumps/VDD.vsrc
+	@mkdir -p $(@D)
+	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/route/doppler_column.odb RESULTS=$(@D) \
+		PARTITION_POWER_MW=$(PARTITION_POWER_MW) BUMPS_DIR=$(COLUMN_BUILD)/bumps $(COLUMN_RUN) flow/column/finish.tcl \
+		> $(@D)/log.txt 2>&1 || { rm -f $@; tail -30 $(@D)/log.txt; exit 1; }
+	@cat $(@D)/checks.rpt $(@D)/spine.rpt $(@D)/drop.rpt
+	@echo "router violations: $$(grep -c '^violation type' $(@D)/drc.rpt)"
+
+column-finish: $(COLUMN_BUILD)/finish/doppler_column.odb
+
+# GDS
+# The instances take their layout from the partition's GDS.
+COLUMN_GDS_LEFS = $(COLUMN_PLATFORM)/lef/asap7_tech_1x_201209.lef $(COLUMN_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(COLUMN_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(COLUMN_BUILD)/abstract/doppler.lef)
+COLUMN_GDS_LIBRARIES = $(COLUMN_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(COLUMN_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(abspath $(PARTITION_GDS))
+
+$(COLUMN_BUILD)/finish/gds.sha256: $(COLUMN_BUILD)/finish/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(PARTITION_GDS) flow/gds.py "=$(COLUMN_KLAYOUT_VERSION)"
+
+$(COLUMN_BUILD)/finish/doppler_column.gds: $(COLUMN_BUILD)/finish/gds.sha256 $(COLUMN_BUILD)/finish/doppler_column.odb
+	$(COLUMN_PINNED) klayout -zz -r flow/gds.py -rd design=$(COLUMN_BUILD)/finish/doppler_column.def -rd out=$@ \
+		-rd tech=$(COLUMN_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(COLUMN_GDS_LEFS)" -rd gds="$(COLUMN_GDS_LIBRARIES)" \
+		> $(COLUMN_BUILD)/finish/gds.log 2>&1 || { rm -f $@; tail -5 $(COLUMN_BUILD)/finish/gds.log; exit 1; }
+	@tail -1 $(COLUMN_BUILD)/finish/gds.log
+
+column-gds: $(COLUMN_BUILD)/finish/doppler_column.gds
+
+# PICTURE
+column-picture: $(COLUMN_BUILD)/finish/doppler_column.odb
+	DEF=$(COLUMN_BUILD)/finish/doppler_column.def PARTITION_LEF=$(abspath $(COLUMN_BUILD)/abstract/doppler.lef) \
+		IMAGE=$(abspath $(COLUMN_BUILD))/column.png RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+		$(COLUMN_PINNED) openroad -exit -no_splash flow/column/picture.tcl > $(COLUMN_BUILD)/picture.log 2>&1
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, in each mode at SS and FF. Each mode's summary
+# must end with its count of items and hold no FAIL.
+FLAT_REPORTS = $(COLUMN_BUILD)/flat
+FLAT_ENV = COLUMN_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(BUILD))
+
+flat-timing: $(COLUMN_BUILD)/finish/doppler_column.odb
+	@ls $(PARTITION_FINAL) > /dev/null
+	@status=0; \
+	for mode in func shift; do \
+		$(FLAT_ENV) MODE=$$mode REPORTS=$(FLAT_REPORTS) $(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl \
+			> $(FLAT_REPORTS)_$$mode.log 2>&1 || status=1; \
+		summary=$(FLAT_REPORTS)/summary_$$mode.rpt; \
+		grep -E '^(PASS|FAIL)' $$summary || { echo "FAIL $$mode: no summary, see $(FLAT_REPORTS)_$$mode.log"; status=1; }; \
+		tail -1 $$summary | grep -qE '^END [0-9]+ items$$' || { echo "FAIL $$mode: summary cut short"; status=1; }; \
+	done; \
+	exit $$status
+
+# The same run with the clk period cut to 700 ps must fail on setup.
+flat-timing-fails: $(COLUMN_BUILD)/finish/doppler_column.odb
+	@ls $(PARTITION_FINAL) > /dev/null
+	@mkdir -p $(FLAT_REPORTS)/cut_period
+	sed 's/-period 941 /-period 700 /' $(COLUMN_SDC) > $(FLAT_REPORTS)/cut_period/func.sdc
+	@grep -q -- '-period 700 ' $(FLAT_REPORTS)/cut_period/func.sdc
+	@if $(FLAT_ENV) MODE=func SDC=$(abspath $(FLAT_REPORTS))/cut_period/func.sdc REPORTS=$(FLAT_REPORTS)/cut_period \
+		$(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_REPORTS)/cut_period.log 2>&1; then \
+		echo "FAIL flat timing passed with a 700 ps clk"; exit 1; fi
+	@grep -E '^FAIL func ss all setup' $(FLAT_REPORTS)/cut_period/summary_func.rpt \
+		|| { echo "FAIL flat timing failed, but not on setup: see $(FLAT_REPORTS)/cut_period.log"; exit 1; }
+	@echo "PASS flat timing catches a 700 ps clk"

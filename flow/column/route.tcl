@@ -1,0 +1,30 @@
+set corners {{ss SS} {ff FF}}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $env(PREVIOUS)
+set reports $env(RESULTS)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON GLOBAL ROUTES
+# Only slew, load and wire length are repaired here. The instances' views count their
+# inner clock latency into every arc, while the port delays count from the mean arrival at
+# their registers, which only flat timing sees, so setup and hold are judged there.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+write_db $reports/doppler_column.odb
+write_def $reports/doppler_column.def
