@@ -85,70 +85,25 @@ $(BUILD)/views/doppler.lef: $(BUILD)/views/inputs.sha256 $(VIEW_SDC) $(BUILD)/fi
 views: $(BUILD)/views/doppler_ss.lib $(BUILD)/views/doppler_tt.lib $(BUILD)/views/doppler_ff.lib $(BUILD)/views/doppler.lef
 
 # OWN CHECKS
-# Each check prints a PASS or FAIL line per item and exits with 1 on any failure; all of
-# them run before the target fails.
+# Each check prints a PASS or FAIL line per item; all of them run before the target fails.
 FINAL = $(BUILD)/finish
-CHECK_MODES = func:$(SDC) shift:$(SHIFT_SDC)
-CHECK_CORNERS = SS TT FF
+OWN_CHECKS = PINNED="$(PINNED)" scripts/own_checks.sh $(BUILD)
 
 own-checks: $(FINAL)/doppler.odb views
-	@status=0; \
-	$(MAKE) --no-print-directory check-clock-tree || status=1; \
-	$(MAKE) --no-print-directory check-cells || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	exit $$status
+	@$(OWN_CHECKS) clock-tree cells views
 
-# The six sessions run side by side, one thread each. Scan enable holds the clock gates open
-# in shift mode and is freed for the measurement.
 check-clock-tree: $(FINAL)/doppler.odb
-	@mkdir -p $(BUILD)/checks
-	@for pair in $(CHECK_MODES); do \
-		mode=$${pair%%:*}; sdc=$${pair#*:}; \
-		for corner in $(CHECK_CORNERS); do \
-			log=$(BUILD)/checks/clock_tree_$${mode}_$$corner.log; rm -f $$log; \
-			MODE=$$mode CORNER=$$corner SDC=$$sdc GATE_ENABLES=scan_en NETLIST=$(FINAL)/doppler.v SPEF=$(FINAL)/doppler.spef \
-				$(PINNED) sta -no_splash -exit scripts/check_clock_tree.tcl > $$log 2>&1 & \
-		done; \
-	done; \
-	status=0; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for pair in $(CHECK_MODES); do \
-		for corner in $(CHECK_CORNERS); do \
-			log=$(BUILD)/checks/clock_tree_$${pair%%:*}_$$corner.log; \
-			grep -E '^(PASS|FAIL)' $$log || { echo "FAIL $${pair%%:*} $$corner: no result, see $$log"; status=1; }; \
-		done; \
-	done; \
-	exit $$status
+	@$(OWN_CHECKS) clock-tree
 
 check-cells: $(FINAL)/doppler.odb
-	@mkdir -p $(BUILD)/checks
-	@DEF=$(FINAL)/doppler.def $(PINNED) openroad -exit -no_splash scripts/check_cells.tcl > $(BUILD)/checks/cells.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/checks/cells.log || { echo "FAIL cells: no result"; status=1; }; \
-	exit $$status
+	@$(OWN_CHECKS) cells
 
 check-views: views
-	@$(PINNED) python3 scripts/check_views.py $(BUILD)/checks/views $(FINAL)/doppler.v $(FINAL)/doppler.spef $(VIEW_SDC) $(BUILD)/views
+	@$(OWN_CHECKS) views
 
-# Each check must fail on a bad input: a tight clock path slew limit, a late clock source and
-# a slow leaf buffer, a small block full of SLVT cells, and the fast view timed at the slow corner.
+# Each check must fail on its own bad input.
 own-checks-cases: $(FINAL)/doppler.odb views
-	@mkdir -p $(BUILD)/checks/cases
-	@status=0; \
-	for sdc in tests/cases/backend/clock_*.sdc; do \
-		log=$(BUILD)/checks/cases/$$(basename $$sdc .sdc).log; \
-		if MODE=func CORNER=TT SDC=$$sdc NETLIST=$(FINAL)/doppler.v SPEF=$(FINAL)/doppler.spef \
-			$(PINNED) sta -no_splash -exit scripts/check_clock_tree.tcl > $$log 2>&1; then \
-			echo "FAIL $$sdc: the clock tree check passed"; status=1; \
-		else grep -m1 '^FAIL' $$log | sed "s|^|caught $$sdc: |" || { echo "FAIL $$sdc: no result"; status=1; }; fi; \
-	done; \
-	if DEF=tests/cases/backend/dense_slvt.def openroad -exit -no_splash scripts/check_cells.tcl > $(BUILD)/checks/cases/cells.log 2>&1; then \
-		echo "FAIL dense_slvt.def: the cell check passed"; status=1; \
-	else grep '^FAIL' $(BUILD)/checks/cases/cells.log | sed 's|^|caught dense_slvt.def: |'; fi; \
-	if $(PINNED) python3 scripts/check_views.py $(BUILD)/checks/cases/views $(FINAL)/doppler.v $(FINAL)/doppler.spef $(VIEW_SDC) \
-		$(BUILD)/views SS=$(BUILD)/views/doppler_ff.lib TT=$(BUILD)/views/doppler_ff.lib > $(BUILD)/checks/cases/views.log 2>&1; then \
-		echo "FAIL views: the fast view passed at the slow corner"; status=1; \
-	else grep -m1 '^FAIL views SS' $(BUILD)/checks/cases/views.log | sed 's|^|caught fast view: |'; fi; \
-	exit $$status
+	@$(OWN_CHECKS) cases
 
 # PICTURE
 routed-picture: $(FINAL)/doppler.odb

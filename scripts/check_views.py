@@ -101,7 +101,7 @@ with ThreadPoolExecutor(max_workers=3) as pool:
             print(f"FAIL views: {error}")
             failed = True
             continue
-        for fault in faults[:20]:
+        for fault in faults:
             print(f"FAIL views {corner}: {fault}")
         if not compared:
             faults.append("no arc compared")
