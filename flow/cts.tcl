@@ -9,6 +9,13 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists env(STAGE_HOOK)] && $env(STAGE_HOOK) ne ""} { source $env(STAGE_HOOK) }
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own, so that the column sees one known cell behind each
+# pin. Scan enable and test mode leave case analysis for this step, which skips constant inputs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # CLOCK WIRES
 # The tree is routed on M5 to M7, so it is estimated with M5, whose resistance is less than
 # half of the platform's clock value.
