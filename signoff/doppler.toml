@@ -8,3 +8,70 @@ model = ["tests/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tests/models/fakeram7_64x28.v"]
+
+[files]
+synth = "build/doppler/synth/doppler.v"
+def = "build/doppler/finish/doppler.def"
+gds = "build/doppler/finish/doppler.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doppler_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doppler_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the two-flop synchronizers u_rst_sync (clk) and u_preset_sync (pclk)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the synchronizers and their copies are bypassed and every flop takes its reset from the pins, which the tester holds while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.stages*"]
+to = ["u_rst_to_pclk.stages*"]
+reason = "the synchronized clk reset is carried into pclk by the two flops of u_rst_to_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_preset_sync.stages*"]
+to = ["u_preset_to_clk.stages*"]
+reason = "the synchronized pclk reset is carried into clk by the two flops of u_preset_to_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request$*"]
+to = ["u_reg_file.u_request_sync.stages*"]
+gated_by = ["rst_registers$*", "u_preset_to_clk.stages*"]
+reason = "the request of the register handshake, synchronized in clk; the synchronizer is cleared by the registered rst_n and the clk copy of presetn"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.acknowledge$*"]
+to = ["u_apb_bridge.u_acknowledge_sync.stages*"]
+gated_by = ["u_preset_sync.stages*", "u_rst_to_pclk.stages*"]
+reason = "the acknowledge of the register handshake, synchronized in pclk; the synchronizer is cleared by the synchronized presetn and the pclk copy of rst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.word_address*", "u_apb_bridge.request_write*"]
+reason = "address, direction and write data are held by the bridge while request is high, and the register file takes them once on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.response_read_data*", "u_reg_file.response_error*"]
+reason = "read data and error are held by the register file while acknowledge is high, and the bridge takes them on the synchronized acknowledge"
