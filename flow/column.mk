@@ -101,6 +101,7 @@ $(COLUMN_BUILD)/route/doppler_column.odb: $(COLUMN_BUILD)/route/inputs.sha256 $(
 	@mkdir -p $(@D)
 	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/clock/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) flow/column/route.tcl \
 		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@grep '^abutted nets joined' $(@D)/log.txt
 	@echo "router violations: $$(grep -c '^violation type' $(@D)/drc.rpt)"
 
 column-route: $(COLUMN_BUILD)/route/doppler_column.odb
