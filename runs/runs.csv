@@ -1,3 +1,4 @@
 run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
 001-first-placement,placement,46.0,0,-9.5,0.099,,10277
 002-six-lanes,placement,29.2,0,-10.8,0.100,,11671
+004-column-route,column route (flat timing),12.1,0,5.5,,0,187925
