@@ -9,6 +9,8 @@ module doppler_tb;
   localparam real PCLK_NS = 4.0;
   localparam real PCLK_SKEW_NS = 1.0;
   localparam real RESET_NS = 32.0;                    // shortest legal reset, 8 pclk cycles
+  localparam int  RESET_CYCLES = 34;                  // the same in clk cycles
+  localparam int  TAP_WRITE_WINDOW = 18;              // cycles from a buffer release to its profile's completion
   localparam int  STIMULUS_DEPTH = 65536;
   localparam int  EXPECTED_DEPTH = 32768;
   localparam int  APB_TIMEOUT = 64;
@@ -28,6 +30,7 @@ module doppler_tb;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_THRESHOLD = 12'h008;
   localparam logic [11:0] ADDRESS_CLUSTER_CONFIG = 12'h00C;
+  localparam logic [11:0] ADDRESS_POSITION_VALID = 12'h028;
   localparam logic [11:0] ADDRESS_PROFILE_COUNT = 12'h02C;
 
   // bridge state seen at a pclk edge
@@ -503,6 +506,12 @@ module doppler_tb;
   apb_response_known: assert property (@(posedge pclk) disable iff (!judging || run_over)
       apb_psel && apb_penable && apb_pready |-> !$isunknown(apb_pslverr))
     else fail("apb_pslverr is unknown at the end of an access");
+
+  // pready is registered, so a bridge that keeps it high past the end of an
+  // access shows it in the setup phase of a back-to-back access.
+  apb_ready_in_access: assert property (@(posedge pclk) disable iff (!judging || run_over)
+      apb_pready |-> apb_psel && apb_penable)
+    else fail("apb_pready is high outside the access phase of a transfer");
 
   apb_master_hold: assert property (@(posedge pclk) disable iff (!judging || run_over)
       apb_psel && !apb_penable |=> apb_psel && apb_penable && $stable(apb_paddr) && $stable(apb_pwrite) && $stable(apb_pwdata))
@@ -1032,6 +1041,81 @@ module doppler_tb;
     apb_read_expect(ADDRESS_ID, reset_value(ADDRESS_ID), what);
   endtask
 
+  // The request rises at the setup edge and reaches the register file on the
+  // second clk edge after it. The clk copy of presetn asserts on the second
+  // clk edge after the pin, so a pin that falls half a cycle after the first
+  // of those edges comes too late to stop the write.
+  task automatic preset_behind_request();
+    logic [31:0] old_value;
+    logic [31:0] written;
+    old_value = draw(STREAM_MAIN);
+    written = ~old_value;
+    wait_bridge_ready();
+    pclk_step();
+    apb_write_checked(ADDRESS_THRESHOLD, old_value);
+
+    // let the acknowledge of that write fall first
+    repeat (6)
+      pclk_step();
+    fork
+      begin
+        @(posedge pclk);
+        @(posedge clk);
+        #(clk_ns / 2.0);
+        presetn = 1'b0;
+        #(RESET_NS);
+        presetn = 1'b1;
+      end
+    join_none
+    apb_transfer(1'b1, ADDRESS_THRESHOLD, written);
+
+    wait (presetn === 1'b1);
+    wait_bridge_ready();
+    pclk_step();
+    apb_read_expect(ADDRESS_THRESHOLD, written, "write whose request beat the clk copy of presetn");
+  endtask
+
+  // DIRECTED RUN: RST_N ACROSS THE LAST TAP WRITES
+  // Two blocks are sent, so that s_axis_tready falls and rises again in the
+  // cycle after the first block's buffer is released. rst_n then falls
+  // 'delay' cycles later, while the taps of the last group are narrowed and
+  // written, and no profile may be left behind.
+  task automatic reset_after_release(int delay);
+    bit accepted;
+    string what;
+    what = $sformatf("rst_n %0d cycles after a buffer release", delay);
+    for (int block = 0; block < 2; block++)
+      for (int beat = 0; beat < 256; beat++) begin
+        s_axis_tdata = {draw(STREAM_BEATS), draw(STREAM_BEATS)};
+        s_axis_tuser = {6'(delay), 2'(block)};
+        s_axis_tlast = (beat == 255);
+        s_axis_tvalid = 1'b1;
+        do begin
+          @(posedge clk);
+          accepted = (s_axis_tready === 1'b1);
+          #(clk_skew_ns);
+        end while (!accepted);
+      end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+
+    while (s_axis_tready !== 1'b0)
+      clk_step();
+    while (s_axis_tready !== 1'b1)
+      clk_step();
+    repeat (delay)
+      clk_step();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES)
+      clk_step();
+    rst_n = 1'b1;
+
+    wait_bridge_ready();
+    pclk_step();
+    apb_read_expect(ADDRESS_PROFILE_COUNT, 32'd0, what);
+    apb_read_expect(ADDRESS_POSITION_VALID, 32'd0, what);
+  endtask
+
   task automatic transfer_length(bit write, output int length);
     pclk_step();
     apb_transfer(write, ADDRESS_THRESHOLD, 32'h0010_0000);
@@ -1101,6 +1185,9 @@ module doppler_tb;
       for (int write = 1; write >= 0; write--)
         for (int slot_cycle = 0; slot_cycle <= lengths[write] + 1; slot_cycle++)
           reset_during_access(use_rst[0], write[0], slot_cycle);
+    preset_behind_request();
+    for (int delay = 0; delay < TAP_WRITE_WINDOW; delay++)
+      reset_after_release(delay);
 
     for (int word = 1; word <= 4; word++)
       apb_write_checked(12'(word * 4), reset_value(12'(word * 4)));
@@ -1194,7 +1281,7 @@ module doppler_tb;
     join_none
     watchdog_cycles = 60000;
     if (test_name == "reset_apb")
-      watchdog_cycles = 120000;
+      watchdog_cycles = 120000 + TAP_WRITE_WINDOW * 8000;
     fork
       begin
         if (test_name != "reset_apb" && test_name != "slot") begin
