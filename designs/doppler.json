@@ -74,7 +74,8 @@
       "+test=ingest_errors",
       "+test=resets +seed=5",
       "+test=reset_apb +seed=7",
-      "+test=slot"
+      "+test=slot",
+      "+test=low_bits"
     ]
   },
   "spec": "doc/specification.rst",

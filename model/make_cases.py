@@ -635,6 +635,81 @@ def resets():
     return builder, result
 
 
+def low_bits():
+    builder = Builder(seed=19)
+    generator = builder.random
+    shift = 6
+    watched = [DOPPLER_BASE, STEP_BASE, DOPPLER_VALID, POSITION_VALID]
+
+    # Estimates of a few LSB give taps near 20,000 at a shift of 6, so the
+    # low accumulator bits reach the taps. THRESHOLD 0 puts every tap in one
+    # cluster, so that each lane's taps enter the Doppler.
+    time = builder.write(100, TAP_SHIFT, shift)
+    time = builder.write(time, THRESHOLD, 0)
+    time = builder.write(time, CLUSTER_CONFIG, 63 << 8 | 2)
+    builder.write(time, SPACING, 0)
+    paths = [Path(19.0, random_gain(generator, 1.2, 1.5), degrees(12)),
+             Path(45.0, random_gain(generator, 1.0, 1.3), degrees(-31)),
+             Path(32.4, random_gain(generator, 0.8, 1.1), degrees(47))]
+
+    # Sixteen symbols of antenna 0 fill the ring twice, so the correlator
+    # starts from every position with seven valid pairs. Each block fills
+    # after the last post-processing has surely ended, which keeps the
+    # schedule exact without a second antenna.
+    time = 400
+    for symbol in range(16):
+        blocks = builder.blocks()
+        if blocks:
+            time = max(time, blocks[-1].post().hi + 1 - 255)
+        time = builder.block(time, 0, symbol, builder.channel(paths, symbol, 0, noise=0.5))
+        if symbol == 5:
+            # TAP_SHIFT 0 in the middle of a transform must not reach it
+            start = builder.blocks()[-1].start
+            builder.write(start.hi + 1000, TAP_SHIFT, 0)
+            builder.write(start.hi + 3000, TAP_SHIFT, shift)
+
+    # Four tracks of antenna 1 at peaks 10, 14, 18 and 22, then one cluster
+    # at 16 that is within WINDOW of all four and nearest to tracks 1 and 2.
+    last = builder.blocks()[-1].post().hi
+    time = builder.write(last + 20 + len(watched) * APB_SPACING, THRESHOLD, 1 << 24)
+    time = builder.write(time, CLUSTER_CONFIG, 6 << 8 | 2)
+    four = [Path(float(delay), random_gain(generator, 1.3, 1.6), degrees(9 * n))
+            for n, delay in enumerate((10, 14, 18, 22))]
+    one = [Path(16.0, random_gain(generator, 1.3, 1.6), degrees(-20))]
+    time = builder.block(time, 1, 0, builder.channel(four, 0, 0, noise=0))
+    time = max(time, builder.blocks()[-1].post().hi + 1 - 255)
+    builder.block(time, 1, 1, builder.channel(one, 1, 0, noise=0))
+
+    blocks = builder.blocks()
+    for block in blocks:
+        builder.reads(block.post().hi + 20, watched)
+    last = blocks[-1].post().hi
+    builder.strobes_in_gaps(400, last)
+    time = last + STROBE_MARGIN + 1
+    for _ in range(2):
+        builder.strobe(time)
+        time += STROBE_SPACING
+    time = builder.reads(time, [STATUS, TRACK_LIVE, DOPPLER_VALID, PROFILE_COUNT]
+                         + [DOPPLER_BASE + 4 * i for i in range(4, 8)]
+                         + [STEP_BASE + 4 * i for i in range(4, 8)])
+    result = builder.finish(end_after(builder, time + 500))
+
+    tracks = [entry for entry in result.log if entry["kind"] == "track"]
+    ring = [entry["pairs"] for entry in tracks if entry["antenna"] == 0 and entry["symbol"] >= 7]
+    require(ring == [7] * 9, "pairs of the full rings %s" % ring)
+    require(all(entry["track"] == 0 and entry["first"] == 0 and entry["last"] == 63
+                for entry in tracks if entry["antenna"] == 0), "antenna 0 left its one cluster")
+    matched = [(entry["track"], entry["new"]) for entry in tracks if entry["antenna"] == 1]
+    require(matched == [(0, True), (1, True), (2, True), (3, True), (1, False)],
+            "antenna 1 tracks %s" % matched)
+    status = [result.reads[i][0] for i, access in enumerate(builder.stimulus.apb)
+              if access.address == STATUS and not access.write]
+    require(status == [0], "STATUS reads %s" % status)
+    builder.notes.append("antenna 0 Dopplers %s" % [entry["doppler"] for entry in tracks
+                                                     if entry["antenna"] == 0][-4:])
+    return builder, result
+
+
 def trace(builder, result):
     """Print the case as one timeline, for debugging a mismatch."""
     lines = []
@@ -684,7 +759,7 @@ def trace(builder, result):
 
 CASE_BUILDERS = [("workload", workload), ("backpressure", backpressure), ("registers", registers),
                  ("startup", startup), ("fullscale", fullscale), ("clusters", clusters),
-                 ("ingest_errors", ingest_errors), ("resets", resets)]
+                 ("ingest_errors", ingest_errors), ("resets", resets), ("low_bits", low_bits)]
 
 
 def main():

@@ -1255,7 +1255,7 @@ module doppler_tb;
     clocks_set = 1'b1;
 
     case (test_name)
-      "workload", "registers", "startup", "fullscale", "clusters", "ingest_errors", "resets": ;
+      "workload", "registers", "startup", "fullscale", "clusters", "ingest_errors", "resets", "low_bits": ;
       "backpressure": begin
         input_gaps = 1'b1;
         output_backpressure = 1'b1;
