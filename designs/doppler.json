@@ -75,7 +75,8 @@
       "+test=resets +seed=5",
       "+test=reset_apb +seed=7",
       "+test=slot",
-      "+test=low_bits"
+      "+test=low_bits",
+      "+test=resets +seed=9 +test_mode"
     ]
   },
   "spec": "doc/specification.rst",

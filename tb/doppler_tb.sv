@@ -243,20 +243,21 @@ module doppler_tb;
 
   // State of the bridge at the current pclk edge, from the pins and the
   // synchronizer depths of the specification. Between the certain states the
-  // bench accepts either answer.
+  // bench accepts either answer. In test mode both resets reach the bridge
+  // straight from the pins.
   function automatic int bridge_state();
     int own;
     int copied;
     if (!presetn)
       own = (presetn_low_edges >= 2) ? IN_RESET : UNSURE;
     else
-      own = (presetn_high_edges <= 2) ? IN_RESET : OUT_OF_RESET;
+      own = (presetn_high_edges <= (test_mode ? 1 : 2)) ? IN_RESET : OUT_OF_RESET;
     if (!rst_n)
-      copied = (rst_low_pclk_edges >= 4) ? IN_RESET : UNSURE;
-    else if (rst_high_pclk_edges <= 2)
+      copied = (rst_low_pclk_edges >= (test_mode ? 2 : 4)) ? IN_RESET : UNSURE;
+    else if (rst_high_pclk_edges <= (test_mode ? 1 : 2))
       copied = IN_RESET;
     else
-      copied = (rst_high_pclk_edges == 3) ? UNSURE : OUT_OF_RESET;
+      copied = (rst_high_pclk_edges == 3 && !test_mode) ? UNSURE : OUT_OF_RESET;
     if (own == IN_RESET || copied == IN_RESET)
       return IN_RESET;
     if (own == UNSURE || copied == UNSURE)
@@ -1247,11 +1248,13 @@ module doppler_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", clk_ns))
       clk_ns = 0.941;
+    test_mode = $test$plusargs("test_mode");
     for (int stream = 0; stream <= 4; stream++)
       random_state[stream] = 32'(seed) * 32'h9E37_79B9 + 32'(stream) * 32'h85EB_CA6B + 32'h2545_F491;
     if (test_name == "resets" || test_name == "reset_apb")
       pclk_offset_ns = 0.211 + below(STREAM_MAIN, 3571) / 1000.0;
-    $display("NOTE test %s, seed %0d, clk %0.3f ns, pclk offset %0.3f ns", test_name, seed, clk_ns, pclk_offset_ns);
+    $display("NOTE test %s, seed %0d, clk %0.3f ns, pclk offset %0.3f ns, test_mode %b",
+             test_name, seed, clk_ns, pclk_offset_ns, test_mode);
     clocks_set = 1'b1;
 
     case (test_name)
