@@ -21,6 +21,15 @@ static drop on VDD by a quarter of a point, at the history table in the south-ea
           fail drop/VDD: 1.2361 % (at most 1), 8.65 mV at u_history.u_sram (186.221, 3.12)
     figures: cell_area_um2=7531 wire_length_um=2.946e+05 power_mw=52.989
 
+Global routing is far from full. Every layer keeps under a fifth of its tracks, and the
+tightest spot, beside ``u_pingpong_1`` at (30.8, 66.1) um, reaches 88% of what detailed
+routing can fill::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M3              888055        141420           15.92%             0 /  0 /  0
+    M4              664180        110551           16.64%             0 /  0 /  0
+    Total          4097804        523956           12.79%             0 /  0 /  0
+
 The own checks pass on the tree, SLVT share and utilization at every corner and mode, and
 each of them catches its bad input.
 
