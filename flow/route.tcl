@@ -25,7 +25,7 @@ file delete $reports/summary.rpt
 
 # GLOBAL ROUTE
 # Routing stops here on any overflow.
-global_route -congestion_report_file $reports/congestion.rpt
+global_route -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_slack $reports/summary.rpt global_route
 
