@@ -22,8 +22,8 @@ static drop on VDD by a quarter of a point, at the history table in the south-ea
     figures: cell_area_um2=7531 wire_length_um=2.946e+05 power_mw=52.989
 
 Global routing is far from full. Every layer keeps under a fifth of its tracks, and the
-tightest spot, beside ``u_pingpong_1`` at (30.8, 66.1) um, reaches 88% of what detailed
-routing can fill::
+tightest spot, in the channel between the ping-pong buffers at (30.8, 66.1) um, reaches
+88% of what detailed routing can fill::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
     M3              888055        141420           15.92%             0 /  0 /  0
