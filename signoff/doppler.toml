@@ -75,3 +75,81 @@ reason = "address, direction and write data are held by the bridge while request
 scheme = "qualified"
 from = ["u_reg_file.response_read_data*", "u_reg_file.response_error*"]
 reason = "read data and error are held by the register file while acknowledge is high, and the bridge takes them on the synchronized acknowledge"
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# Scan data is timed at half the period of its chain's clock in both modes.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_pct = [0.0, 50.0]
+load_ff = 10
+
+# Clocks, resets and test controls carry no data budget, only their driver.
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# In shift mode the functional ports keep the specification's budgets.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 15
+
+[[timing.port]]
+name = "slot_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
