@@ -87,7 +87,9 @@ What failed or went unchecked:
 * Sign-off's power and drop count no power for the instances (0.27 mW, 0.28% drop),
   because the partition has no sign-off power figure yet. The flow's own 0.98% rests on
   the 169 mW estimate.
-* The DRC and LVS decks were not run. The GDS was checked only for its top cell, its eight
-  instances and its outline, and the partition's GDS reaches 63 nm past its own outline.
+* The DRC and LVS decks were not run. In the merged GDS we checked only the top cell, the
+  eight instances, the outline, and that the column's M9 over the instances lies exactly
+  on the partition's own M9 (46,449 um2 of it). The partition's GDS reaches 63 nm past its
+  own outline, into its neighbours.
 * The spines' rule of twice the width was not kept by the router, which wrote their wires
   at the default width.
