@@ -29,7 +29,7 @@ Findings of the first review
        with PSLVERR during either reset, and the minimum reset length covers
        both synchronizers and one handshake round trip.
      - bench runs ``reset_apb`` and ``resets``
-     - open
+     - passes
    * - DR-2
      - Scan flops have no reset pin, so a reset while a branch's clock gate
        was off left gated state (the rotator's phases, valid bits) unchanged
@@ -39,7 +39,7 @@ Findings of the first review
        asserted.
      - bench run ``resets`` (reset between two symbol strobes, compared with
        the model), four-state reset simulation
-     - open
+     - passes on the RTL, netlist run open
    * - DR-3
      - After reset the banks and the history table hold no valid data, so the
        correlator summed garbage and association matched tracks that did not
@@ -50,14 +50,14 @@ Findings of the first review
        consecutive pairs are summed, and Doppler stays 0 with its valid bit
        clear until then.
      - bench run ``startup``
-     - open
+     - passes
    * - DR-4
      - A 64-tap cluster at full scale over seven pairs wrapped the 40-bit
        lag-product sum.
      - medium
      - Each lag product is narrowed by one bit before it is added.
      - bench run ``fullscale``
-     - open
+     - passes
    * - DR-5
      - Back-pressure across a symbol strobe made the rotator miss the strobe
        or tag new phasors with the old symbol.
@@ -65,7 +65,7 @@ Findings of the first review
      - Phases advance at every strobe. A strobe during an unfinished sweep
        abandons its rest, sets a sticky flag and counts.
      - bench run ``backpressure`` (``m_axis_tready`` low across three strobes)
-     - open
+     - passes
    * - DR-6
      - At L = 3, 5 or 6 the last group wrote taps beyond 63 over taps 0 and 1,
        or shifted the next profile by one tap.
@@ -73,7 +73,7 @@ Findings of the first review
      - Lanes beyond tap 63 stay idle, a write enable per tap, and the pair
        register restarts at every profile.
      - lane-count test at L = 3, 4, 5 and 6 (``tests/lanes``)
-     - open
+     - passes
    * - DR-7
      - The kit's model of ``fakeram_256x64`` ORs a write into the old word and
        drives X while the chip enable is low.
@@ -81,7 +81,7 @@ Findings of the first review
      - The project's own models of both macros, named in the sign-off
        configuration and used by every simulation.
      - every bench run, buffer and bank reuse in ``workload``
-     - open
+     - passes
    * - DR-8
      - The core was sized from the synthesized area, so the routed block would
        exceed 54%, and a height off the row and track grid put abutted pins
@@ -90,7 +90,7 @@ Findings of the first review
      - The core is sized from the measured growth, with a height that is a
        multiple of 2.16 um and a width that is a multiple of 0.432 um.
      - floorplan check in CI, routed utilization
-     - open
+     - passes (51.0% routed, run 005)
    * - DR-9
      - The stage budget left out the derate on logic and tree and the local
        skew.
@@ -99,7 +99,7 @@ Findings of the first review
        with extra setup margin.
      - placed timing at SS with scan, clock gates, OCV and uncertainty
        (``runs/``)
-     - open
+     - passes (+29.2 ps placed, run 002)
    * - DR-10
      - Port budgets were counted at both levels, so flat timing of the column
        failed by the top's share, and the two halves of the slot bus could not
@@ -109,7 +109,7 @@ Findings of the first review
        budgets are tighter by the top's share, and each slot half keeps within
        320 ps.
      - partition SDC, flat timing of the column
-     - open
+     - passes (flat timing, run 004)
 
 Cases of the second review
 --------------------------
@@ -134,7 +134,7 @@ Cases of the second review
        the angle per reference interval.
      - model self-test against a physical channel at a spacing of four, bench
        run ``workload``
-     - open
+     - passes
    * - R2-2
      - A dropped reference symbol left two stored symbols adjacent, and their
        product counted as a valid lag-one pair. A rejected block had no
@@ -144,7 +144,7 @@ Cases of the second review
        and only pairs whose numbers differ by one are summed. A rejected block
        writes no profile, and ingest resumes after the closing beat.
      - bench runs ``startup`` and ``ingest_errors``
-     - open
+     - passes
    * - R2-3
      - The copy of a reset in the other clock domain asserted asynchronously,
        so a running master could sample ``apb_pready`` and ``apb_pslverr``
@@ -153,7 +153,7 @@ Cases of the second review
      - Each cross-domain copy is two plain flops, so assertion is synchronous
        too, and the minimum reset lengths include it.
      - bench run ``reset_apb``
-     - open
+     - passes
    * - R2-4
      - Phase accumulators followed cluster numbers, so a new path below an
        existing one took over its phase.
@@ -161,7 +161,7 @@ Cases of the second review
      - The associated track selects the Doppler, the phase accumulator and the
        ``m_axis_tuser`` field, and a new track starts at phase 0.
      - bench run ``clusters``
-     - open
+     - passes
    * - R2-5
      - The overrun rule dropped ``m_axis_tlast`` from a beat that was already
        presented, or discarded a beat held in the skid buffer.
@@ -170,4 +170,4 @@ Cases of the second review
        the missing tlast, apply only when the sweep's last beat had not entered
        the buffer.
      - bench run ``backpressure``
-     - open
+     - passes
