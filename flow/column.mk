@@ -20,9 +20,9 @@ PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/doppler_ss.lib)
 PARTITION_GDS = $(BUILD)/finish/doppler.gds
 PARTITION_FINAL = $(BUILD)/finish/doppler.v $(BUILD)/finish/doppler.spef
 
-# The grid drop takes this power for every instance until the partition's own figure is
-# known: 10% activity at the inputs at TT, from the routed partition.
-PARTITION_POWER_MW ?= 169
+# The grid drop takes the power per instance that the sign-off configuration gives.
+PARTITION_POWER_MW := $(shell python3 -c 'import tomllib; \
+	print(tomllib.load(open("$(COLUMN_CONFIG)", "rb"))["power"]["macro_mw"]["doppler"])')
 
 .PHONY: column column-synth early-column column-floorplan column-pdn column-clock column-route column-finish \
 	column-gds column-picture flat-timing flat-timing-fails

@@ -84,9 +84,10 @@ What failed or went unchecked:
   level. Flat timing times the same budgets against the mean arrival and passes.
 * Sign-off's constrained check fails on the 64 ``scan_out`` ports, which have no arc in
   the partition's views.
-* Sign-off's power and drop count no power for the instances (0.27 mW, 0.28% drop),
-  because the partition has no sign-off power figure yet. The flow's own 0.98% rests on
-  the 169 mW estimate.
+* The partition has no sign-off power figure yet, so the 169 mW per instance is our
+  estimate, now given to sign-off as ``macro_mw``. Sign-off's power check then counts
+  1,352 mW, and its drop check finds 0.28%, at a spine buffer. The flow's own analysis,
+  which loads the instances' straps, finds 0.98%.
 * The DRC and LVS decks were not run. In the merged GDS we checked only the top cell, the
   eight instances, the outline, and that the column's M9 over the instances lies exactly
   on the partition's own M9 (46,449 um2 of it). The partition's GDS reaches 63 nm past its

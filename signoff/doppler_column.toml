@@ -79,8 +79,11 @@ lib = { slow = "$partition/views/doppler_ss.lib", typical = "$partition/views/do
 # BUMPS
 # A bump on every M9 strap of the column, in rows 40.32 um apart (three to each instance)
 # from 24.48 um up. The straps over the instances meet no other wire of their net between
-# the end channels, so each strap has bumps of its own.
+# the end channels, so each strap has bumps of its own. Each instance draws the flow's
+# estimate of the partition's power (10% activity at its inputs, TT) until the partition's
+# own sign-off figure replaces it.
 [power]
+macro_mw.doppler = 169.0
 sources.VDD = [
     ["M9", 5.2, 24.48], ["M9", 13.408, 24.48], ["M9", 26.368, 24.48], ["M9", 39.328, 24.48], ["M9", 52.288, 24.48], ["M9", 65.248, 24.48],
     ["M9", 78.208, 24.48], ["M9", 91.168, 24.48], ["M9", 104.128, 24.48], ["M9", 117.088, 24.48], ["M9", 130.048, 24.48], ["M9", 143.008, 24.48],
