@@ -22,8 +22,8 @@ were equal in length, but the router put one half of ``pclk`` on the track next 
 two repeater nets differed by 28% (17.5 against 13.6 fF). We moved signals off M7, kept
 the clock nets on M6 and M7 and set the two spines 2.7 um apart::
 
-    PASS clk ss skew 1.7 ps, arrivals 183.1 182.9 184.4 184.1 184.3 184.2 182.7 182.7
-    PASS pclk ss skew 3.0 ps, arrivals 176.3 176.1 178.7 178.0 177.7 177.5 175.8 175.7
+    PASS clk ss skew 1.6 ps, arrivals 183.3 183.0 184.3 184.0 184.3 184.2 182.7 182.7
+    PASS pclk ss skew 3.0 ps, arrivals 176.5 176.2 178.7 178.0 177.7 177.5 175.8 175.7
 
 Router and parasitics
 ---------------------
@@ -60,7 +60,7 @@ Figure                                   First route      This run
 =======================================  ===============  ==================
 Router violations                        169              0
 Loaded nets without parasitics           168              0
-Spine skew at SS, clk and pclk           11.7, 11.7 ps    1.7, 3.0 ps
+Spine skew at SS, clk and pclk           11.7, 11.7 ps    1.6, 3.0 ps
 Grid drop at SS (169 mW per instance)    2.97%            0.98%
 Flat setup slack, func, SS               n/a              12.1 ps
 Flat hold slack, func, FF                n/a              5.5 ps
