@@ -188,8 +188,7 @@ APB
 The APB port is an APB3 slave on ``pclk``. Each access crosses to ``clk`` by
 the handshake of the specification, so the access phase lasts several cycles
 with ``apb_pready`` low. An access ends with ``apb_pready`` high for one
-cycle, with ``apb_prdata`` valid in that cycle for a read. Typical access
-phases last 4 to 6 ``pclk`` cycles. ``apb_pslverr`` is set for an unlisted
+cycle, with ``apb_prdata`` valid in that cycle for a read. ``apb_pslverr`` is set for an unlisted
 address and during either reset.
 
 .. list-table::
