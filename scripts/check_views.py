@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Usage: scripts/check_views.py WORK_DIR NETLIST SPEF SDC VIEW_DIR [CORNER=VIEW ...]"""
 import math
+import os
 import re
 import subprocess
 import sys
@@ -40,33 +41,40 @@ def write_wrapper(path):
     )
 
 
-def port_slacks(corner, label, environment):
-    out = work / f"{label}_{corner.lower()}.tsv"
-    out.unlink(missing_ok=True)
-    log = work / f"{label}_{corner.lower()}.log"
-    command = ["sta", "-no_splash", "-exit", "scripts/port_slack.tcl"]
-    env = {**environment, "CORNER": corner, "SDC": str(sdc), "OUT": str(out)}
-    with open(log, "w") as handle:
-        status = subprocess.run(command, env={**__import__("os").environ, **env}, stdout=handle, stderr=subprocess.STDOUT).returncode
-    if status or not out.is_file():
-        raise RuntimeError(f"{label} timing at {corner} ended with {status}, see {log}")
-    slacks = {}
-    lines = out.read_text().splitlines()
-    if not lines or lines[0].split("\t") != ["port"] + CHECKS:
-        raise RuntimeError(f"{out}: unexpected header")
+def read_table(path, columns):
+    table = {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["port"] + columns:
+        raise RuntimeError(f"{path}: unexpected header")
     for line in lines[1:]:
         fields = line.split("\t")
-        if len(fields) != 5:
-            raise RuntimeError(f"{out}: unparsed line: {line}")
-        slacks[fields[0]] = [float(value) for value in fields[1:]]
+        if len(fields) != len(columns) + 1:
+            raise RuntimeError(f"{path}: unparsed line: {line}")
+        table[fields[0]] = [float(value) for value in fields[1:]]
+    return table
+
+
+def port_slacks(corner, label, environment):
+    out = work / f"{label}_{corner.lower()}.tsv"
+    bound_out = work / f"{label}_{corner.lower()}_bounds.tsv"
+    for path in (out, bound_out):
+        path.unlink(missing_ok=True)
+    log = work / f"{label}_{corner.lower()}.log"
+    command = ["sta", "-no_splash", "-exit", "scripts/port_slack.tcl"]
+    env = {**environment, "CORNER": corner, "SDC": str(sdc), "OUT": str(out), "BOUND_OUT": str(bound_out)}
+    with open(log, "w") as handle:
+        status = subprocess.run(command, env={**os.environ, **env}, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status or not out.is_file() or not bound_out.is_file():
+        raise RuntimeError(f"{label} timing at {corner} ended with {status}, see {log}")
+    slacks = read_table(out, CHECKS)
     if not slacks:
         raise RuntimeError(f"{out}: no ports")
-    return slacks
+    return slacks, read_table(bound_out, CHECKS[:2])
 
 
 def compare(corner):
-    flat = port_slacks(corner, "flat", {"NETLIST": str(netlist), "TOP": "doppler", "SPEF": str(spef)})
-    view = port_slacks(corner, "view", {"NETLIST": str(wrapper), "TOP": "doppler_view", "VIEW_LIB": str(views[corner])})
+    flat, flat_bounds = port_slacks(corner, "flat", {"NETLIST": str(netlist), "TOP": "doppler", "SPEF": str(spef)})
+    view, view_bounds = port_slacks(corner, "view", {"NETLIST": str(wrapper), "TOP": "doppler_view", "VIEW_LIB": str(views[corner])})
     faults = []
     worst = (0.0, "")
     compared = 0
@@ -86,7 +94,16 @@ def compare(corner):
                 worst = (difference, f"{port} {check}")
             if abs(difference) > TOLERANCE_PS:
                 faults.append(f"{port} {check}: flat {flat_slack:.1f} view {view_slack:.1f} ps")
-    return corner, compared, worst, faults
+
+    # What a top gains by timing the bounds without clock latency through the view
+    notes = []
+    if set(flat_bounds) != set(view_bounds):
+        faults.append(f"bounds without clock latency on {sorted(flat_bounds)} flat and {sorted(view_bounds)} in the view")
+    for port in sorted(set(flat_bounds) & set(view_bounds)):
+        for check, flat_slack, view_slack in zip(CHECKS, flat_bounds[port], view_bounds[port]):
+            notes.append(f"{port} {check} under the SDC's bound: flat {flat_slack:.1f} view {view_slack:.1f} ps "
+                         f"({view_slack - flat_slack:+.1f}, the clock latency inside the block)")
+    return corner, compared, worst, faults, notes
 
 
 wrapper = work / "doppler_view.v"
@@ -96,11 +113,13 @@ with ThreadPoolExecutor(max_workers=3) as pool:
     jobs = [pool.submit(compare, corner) for corner in views]
     for job in jobs:
         try:
-            corner, compared, worst, faults = job.result()
+            corner, compared, worst, faults, notes = job.result()
         except RuntimeError as error:
             print(f"FAIL views: {error}")
             failed = True
             continue
+        for note in notes:
+            print(f"NOTE views {corner}: {note}")
         for fault in faults:
             print(f"FAIL views {corner}: {fault}")
         if not compared:
