@@ -67,5 +67,5 @@ report_cell_usage -verbose > $reports/cell_usage.rpt
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach net {VDD VSS} {
-    tee -file $reports/drop_$net.rpt "analyze_power_grid -net $net -corner ss -source_type STRAPS"
+    tee -file $reports/drop_$net.rpt "analyze_power_grid -net $net -corner ss -source_type STRAPS -voltage_file $reports/drop_$net.csv"
 }

@@ -26,7 +26,9 @@ set sram_height 42.0
 set history_width 14.63
 set sram_width 16.72
 set top_edge [expr {$die_height - $sram_height}]
-set east_banks [expr {$bank_column + $sram_width + 0.02}]
+# The bank pairs stand one column step apart. Their obstructions cover M1 to M4 whole, and
+# any gap under the 0.072 um that wide M4 needs is a spacing fault along the full edge.
+set east_banks [expr {$bank_column + $sram_width + $column_step}]
 set macro_places [dict create \
     u_pingpong_0 [list $pingpong_column 0 MY] \
     u_pingpong_1 [list $pingpong_column $top_edge MY] \
