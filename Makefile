@@ -116,3 +116,4 @@ include ci.mk
 include flow/simchecks.mk
 include flow/backend.mk
 include flow/column.mk
+include flow/signoff.mk
