@@ -28,6 +28,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after the first placement"
 
+# The bridge takes the synchronized presetn as a synchronous reset with no fan-out register,
+# so the reset's asynchronous assertion reaches its flops directly. Only the APB master sees
+# those flops, and the same presetn holds it in reset, so a flop that resolves late at
+# assertion has no reader.
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+to = ["u_apb_bridge.*"]
+modes = ["func"]
+reason = "asynchronous assertion of presetn into the APB bridge, whose only reader is the APB master held in reset by the same pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -153,3 +164,14 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, and the interface ignores the byte offset"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge tells the access phase from apb_psel and its own registered apb_pready, so the enable carries nothing it needs"
