@@ -67,3 +67,38 @@ What went unchecked or rests on estimates:
   (the squares of the cluster unit), not on a proof.
 * One control mutant (``rtl/cluster.sv``, line 104) survives. It is
   equivalent, since no state reads the register it changes at that point.
+
+Whole sign-off of the column
+----------------------------
+
+The column's first whole run, on the same partition, passed lock, size,
+structure, equivalence, design, placement, parasitics, rtl, electrical,
+corners, grid, macros, clocks, exceptions, sdc, routing, bench, power, ir and
+lvs. It failed these::
+
+    fail output_setup/func/SS: -0.27268 ns ... [open: tool: ...]
+    fail hold/func/SS: -0.33215 ns ... [open: tool: ...]
+    fail endpoints/func: 64 endpoints are unconstrained: scan_out[0] ... [open: ...]
+    FAIL  crossings    2 of 4 items passed
+          fail unlisted/func: 80 crossings with no [[crossing]] entry: presetn (asynchronous) to u_carrier_7.presetn ...
+    FAIL  gatesim      0 of 2 items passed
+          fail synth/default: fails from seed1, seed2, seed3: %Error: cluster.sv:503: Assertion failed in doppler_column_tb.dut.u_u_carrier_0.u_cluster
+    FAIL  coverage     1 of 3 items passed
+          fail lines: 84.881 % (at least 90), 859 of 1012 covered
+
+* The slack and ``scan_out`` rows were already listed as open (see the
+  README). Flat timing stands in for them.
+* Crossings: the resets pass through the column to each instance's own
+  synchronizers, and the scan outputs leave through the partition's
+  ``test_mode`` gate. Both are now listed with their reasons.
+* Coverage: the column's short bench counts against the whole partition RTL.
+  The partition's modules are now left to the partition's own bench (99.7% of
+  lines), and likewise for mutants.
+* Gate-level simulation: the column simulates the partition as RTL, and the
+  assertions in ``rtl/cluster.sv`` fire at time 0 from a random start, before
+  the registered reset reaches the unit. This needs an RTL change after the
+  freeze and a new partition run, and is listed in ``signoff/pending``.
+
+The configuration changes have not been run yet. The DRC deck and the mutant
+check of this run had not finished when this record was written, so the
+column has no verdict yet.
