@@ -313,220 +313,3 @@ from = ["u_carrier_*.scan_out"]
 to = ["scan_out"]
 reason = "the partition gates each scan output with test_mode, so the pin is 0 in functional mode and scan data in shift; its views have no arc to it, and the project's flat timing times the scan paths in shift mode"
 
-# PARTITION MODULES
-# The partition is signed off with its own bench, so the column judges only its own wiring.
-[[coverage.exclude]]
-module = "apb_bridge"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "axis_out"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "bit_sync"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "cla_adder"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "clock_gate"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "cluster"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "cordic_rotate"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "cordic_vector"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "correlator"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "doppler"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "ingest"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "lag_multiplier"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "mac_lane"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "mult_block_2x2"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "multiplier_array"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "reg_file"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "reset_cross"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "reset_sync"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "rotator"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "signed_multiplier"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "slot_timing"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "sram_256x64"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "sram_64x28"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "step_divider"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "tap_round"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "transform"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[coverage.exclude]]
-module = "twiddle"
-reason = "a module of the hardened partition, covered by the partition's own bench (99.7% of lines, 99.3% of branches in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "apb_bridge"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "axis_out"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "bit_sync"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "cla_adder"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "cluster"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "cordic_rotate"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "cordic_vector"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "correlator"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "doppler"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "ingest"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "lag_multiplier"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "mac_lane"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "mult_block_2x2"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "multiplier_array"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "reg_file"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "reset_cross"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "reset_sync"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "rotator"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "signed_multiplier"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "slot_timing"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "sram_256x64"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "sram_64x28"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "step_divider"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "tap_round"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "transform"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
-
-[[mutants.keep]]
-module = "twiddle"
-reason = "a module of the hardened partition, whose mutants the partition's own bench catches (30 of 30, 19 of 20 in its sign-off run); the column's bench checks only the connections between instances"
