@@ -92,13 +92,16 @@ lvs. It failed these::
   synchronizers, and the scan outputs leave through the partition's
   ``test_mode`` gate. Both are now listed with their reasons.
 * Coverage: the column's short bench counts against the whole partition RTL.
-  The partition's modules are now left to the partition's own bench (99.7% of
-  lines), and likewise for mutants.
+  Leaving the partition's modules out leaves nothing to measure, which the
+  command refuses (``error run: the exclusions leave nothing to measure``),
+  so coverage and mutants at the column are listed as open. A rerun of
+  crossings, coverage and mutants showed crossings passing with the new
+  entries (6 of 6).
 * Gate-level simulation: the column simulates the partition as RTL, and the
   assertions in ``rtl/cluster.sv`` fire at time 0 from a random start, before
   the registered reset reaches the unit. This needs an RTL change after the
   freeze and a new partition run, and is listed in ``signoff/pending``.
 
-The configuration changes have not been run yet. The DRC deck and the mutant
+The DRC deck and the mutant
 check of this run had not finished when this record was written, so the
 column has no verdict yet.
