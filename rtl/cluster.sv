@@ -497,8 +497,19 @@ module cluster (
       elapsed <= elapsed + 10'd1;
   end
 
+  // The checks start once the registered reset has acted: from a random start,
+  // state and the reset's copy are unknown until the reset reaches this unit.
+  // The initial value is for simulation only; synthesis removes the flag with
+  // the checks, which are its only readers.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(hold && elapsed == 10'd1022));
       assert (!(profile_done && state != IDLE));
       assert (!(correlate_done && state != WAIT));

@@ -161,9 +161,18 @@ module rotator (
   assign beat_data = {beat_doppler, sine, cosine};
   assign beat_user = {beat_track[1:0], beat_track[3:2], symbol_index};
 
-  // A finished phasor waits for axis_out before the next one starts.
+  // A finished phasor waits for axis_out before the next one starts. The check
+  // starts once the registered reset has acted (see the same flag in the
+  // cluster unit); synthesis removes the flag with the check.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(running && beat_valid));
     end
   end
