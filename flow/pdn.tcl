@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every other M6 strap lies under an M8 strap of its net, so that current reaches M6 through
 # a stacked via instead of along M7. M6 alternates its nets every 3.24 um, which puts a
 # strap of each over the 6 um history table, and its offset keeps every line clear of the
-# SRAM grid edges at 7.0, 43.0 and 77.96 um.
+# SRAM grid edges at 7.0, 43.0 and 73.64 um.
 set strap_pitch 5.184
 set strap_offset 0.3
 define_pdn_grid -name core -voltage_domains CORE -pins M9

@@ -38,8 +38,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* 
 set row_step 2.16
 set column_step 0.432
 # Sized for a growth of 1.2 over the synthesized cells at 54%; see the flow notes.
-set die_width [expr {[info exists env(DIE_WIDTH)] ? $env(DIE_WIDTH) : 193.536}]
-set die_height [expr {[info exists env(DIE_HEIGHT)] ? $env(DIE_HEIGHT) : 120.96}]
+set die_width [expr {[info exists env(DIE_WIDTH)] ? $env(DIE_WIDTH) : 189.648}]
+set die_height [expr {[info exists env(DIE_HEIGHT)] ? $env(DIE_HEIGHT) : 116.64}]
 set pingpong_column 15.12
 set bank_column 114.48
 set macro_halo 2.0
