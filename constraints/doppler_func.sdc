@@ -33,17 +33,19 @@ set clk_edge [at_mean_arrival clk]
 set pclk_edge [at_mean_arrival pclk]
 
 # STREAM IN (clk)
-# The column's port buffer and channel take 30 ps of the specification's 423 ps.
-set_input_delay {*}$clk_edge -max 453 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+# The column keeps 70 ps of the specification's 423 ps: 30 ps for its port buffer and
+# channel, and 40 ps because flat timing there measures from a register of another
+# instance, so the clock paths share no common part.
+set_input_delay {*}$clk_edge -max 493 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$clk_edge -max 453 [get_ports s_axis_tready]
+set_output_delay {*}$clk_edge -max 493 [get_ports s_axis_tready]
 set_output_delay {*}$clk_edge -min 0 [get_ports s_axis_tready]
 
 # STREAM OUT (clk)
-# The column's port buffer and channel take 30 ps of the specification's 612 ps.
-set_input_delay {*}$clk_edge -max 642 [get_ports m_axis_tready]
+# The column keeps 70 ps of the specification's 612 ps, as for the input stream.
+set_input_delay {*}$clk_edge -max 682 [get_ports m_axis_tready]
 set_input_delay {*}$clk_edge -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$clk_edge -max 642 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$clk_edge -max 682 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 
 # SLOT TIMING (clk)

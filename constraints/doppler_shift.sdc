@@ -46,13 +46,13 @@ set_output_delay {*}$pclk_edge -min 0 [get_ports {scan_out[7]}]
 
 # FUNCTIONAL PORTS
 # The neighbours keep their functional budgets while the chains shift.
-set_input_delay {*}$clk_edge -max 453 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$clk_edge -max 493 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$clk_edge -max 453 [get_ports s_axis_tready]
+set_output_delay {*}$clk_edge -max 493 [get_ports s_axis_tready]
 set_output_delay {*}$clk_edge -min 0 [get_ports s_axis_tready]
-set_input_delay {*}$clk_edge -max 642 [get_ports m_axis_tready]
+set_input_delay {*}$clk_edge -max 682 [get_ports m_axis_tready]
 set_input_delay {*}$clk_edge -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$clk_edge -max 642 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$clk_edge -max 682 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid}]
 set_input_delay {*}$clk_edge -max 621 [get_ports {slot_in[*]}]
 set_input_delay {*}$clk_edge -min 0 [get_ports {slot_in[*]}]

@@ -477,8 +477,10 @@ extra setup margin so that placement starts near these figures.
 
 Port budgets count from the mean clock arrival at the macro's registers. The
 specification's I/O delays hold at the column's edge. Between a partition pin
-and the column's pin sit the top's port buffer and channel (about 30 ps), so
-the partition's own west and east budgets are tighter by that share.
+and the column's pin sit the top's port buffer and channel (about 30 ps). At
+the column the mean arrival is that of a register in one instance, so a stream
+path into another instance shares no clock path with it and carries about
+40 ps more of OCV. The partition's own stream budgets are tighter by 70 ps.
 
 .. list-table::
    :header-rows: 1
@@ -490,13 +492,13 @@ the partition's own west and east budgets are tighter by that share.
      - consequence
    * - ``s_axis_*``
      - 423
-     - 453
-     - 460
+     - 493
+     - 420
      - inputs registered at the west edge
    * - ``m_axis_*``
      - 612
-     - 642
-     - 271
+     - 682
+     - 231
      - outputs straight from flops at the east edge, ``m_axis_tready`` only into the skid buffer
    * - ``slot_*``
      - 330
