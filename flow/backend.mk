@@ -69,10 +69,14 @@ VIEW_ENV = $(STAGE_ENV) PREVIOUS=$(BUILD)/finish/doppler.odb SPEF=$(BUILD)/finis
 	RESULTS=$(BUILD)/views STAGE_HOOK=$(call hook,views)
 
 $(BUILD)/views/inputs.sha256: $(BUILD)/finish/inputs.sha256 FORCE
-	@$(STAMP) $@ $< $(BACKEND_COMMON) flow/views.tcl $(SDC) $(call hook,views) "=$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(BACKEND_COMMON) flow/views.tcl $(SDC) $(call hook,views) "=$(PNR_VERSION)" "=$(VIEW_SDC_DROP)"
+
+# The views serve both of the column's modes, so scan_en and test_mode are left free: the
+# scan outputs and inputs then keep their arcs, which the functional case analysis removes.
+VIEW_SDC_DROP = -e '^set_driving_cell' -e '^set_case_analysis'
 
 $(VIEW_SDC): $(BUILD)/views/inputs.sha256
-	grep -v '^set_driving_cell' $(SDC) > $@
+	grep -v $(VIEW_SDC_DROP) $(SDC) > $@
 
 $(BUILD)/views/doppler_%.lib: $(BUILD)/views/inputs.sha256 $(VIEW_SDC) $(BUILD)/finish/doppler.odb
 	$(VIEW_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(PINNED) $(PNR_RUN) flow/views.tcl \
