@@ -25,7 +25,7 @@ PARTITION_POWER_MW := $(shell python3 -c 'import tomllib; \
 	print(tomllib.load(open("$(COLUMN_CONFIG)", "rb"))["power"]["macro_mw"]["doppler"])')
 
 .PHONY: column column-synth early-column column-floorplan column-pdn column-clock column-route column-finish \
-	column-gds column-picture flat-timing flat-timing-fails
+	column-gds column-picture column-bump-array flat-timing flat-timing-fails
 
 column: column-gds column-picture
 
@@ -76,6 +76,11 @@ $(COLUMN_BUILD)/pdn/doppler_column.odb: $(COLUMN_BUILD)/pdn/inputs.sha256 $(COLU
 	@cat $(@D)/checks.rpt; ! grep -q FAIL $(@D)/checks.rpt
 
 column-pdn: $(COLUMN_BUILD)/pdn/doppler_column.odb
+
+# The bump array of the sign-off configuration is written from the grid by hand, after the
+# partition's outline or straps change, and committed with it.
+column-bump-array: $(COLUMN_BUILD)/pdn/doppler_column.odb
+	python3 flow/column/bump_array.py $(COLUMN_BUILD)/pdn/doppler_column.def $(COLUMN_CONFIG)
 
 # Every bump of the sign-off configuration must land on an M9 wire of its net.
 $(COLUMN_BUILD)/bumps/VDD.vsrc: $(COLUMN_CONFIG) flow/column/bumps.py $(COLUMN_BUILD)/pdn/doppler_column.odb
