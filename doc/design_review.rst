@@ -39,7 +39,7 @@ Findings of the first review
        asserted.
      - bench run ``resets`` (reset between two symbol strobes, compared with
        the model), four-state reset simulation
-     - passes on the RTL, netlist run open
+     - passes on the RTL and the routed netlist (``make reset-xcheck``)
    * - DR-3
      - After reset the banks and the history table hold no valid data, so the
        correlator summed garbage and association matched tracks that did not
