@@ -18,6 +18,7 @@ CI_JOBS ?= 8
 
 unit-tests:
 	SIM="$(SIM)" sh tests/unit/run.sh
+	SIM="$(SIM)" sh tests/unit/bad_inputs.sh
 
 lanes-test:
 	sh tests/lanes/run.sh $(CI_OUT)/lanes

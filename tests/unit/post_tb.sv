@@ -567,6 +567,21 @@ module post_tb;
     rst = 1'b0;
     repeat (2) @(negedge clk);
 
+    // BAD INPUT
+    // A second profile_done while the unit is busy must trip the unit's own check.
+    if ($test$plusargs("busy_done")) begin
+      profile_done = 1'b1;
+      @(negedge clk);
+      profile_done = 1'b0;
+      repeat (3) @(negedge clk);
+      profile_done = 1'b1;
+      @(negedge clk);
+      profile_done = 1'b0;
+      repeat (20) @(negedge clk);
+      $display("post: busy profile_done sent, hold %b", hold);
+      $finish;
+    end
+
     position = 0;
     forever begin
       header = next_word();
