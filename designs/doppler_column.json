@@ -62,8 +62,20 @@
       "tb/doppler_column_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +until=21300 +beats=17",
+      "+test=registers",
+      "+test=low_bits +until=17500 +beats=2",
+      "+test=clusters +copies=11",
+      "+test=ingest_errors +copies=20",
+      "+test=resets +seed=5 +test_mode +copies=08",
+      "+test=backpressure +seed=3 +copies=40",
+      "+test=reset_apb +seed=7",
+      "+test=column"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
