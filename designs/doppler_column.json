@@ -66,13 +66,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +until=21300 +beats=17",
+      "+test=workload +until=26800 +beats=27 +stall",
       "+test=registers",
-      "+test=low_bits +until=17500 +beats=2",
-      "+test=clusters +copies=11",
+      "+test=low_bits +until=17500 +beats=2 +stall",
+      "+test=clusters +copies=C0",
       "+test=ingest_errors +copies=20",
       "+test=resets +seed=5 +test_mode +copies=08",
-      "+test=backpressure +seed=3 +copies=40",
+      "+test=startup +until=38400 +beats=11 +copies=02",
       "+test=reset_apb +seed=7",
       "+test=column"
     ]

@@ -1378,13 +1378,17 @@ module doppler_column_tb;
   endtask
 
   // DIRECTED RUN: THE COLUMN ITSELF
-  // Short blocks are rejected without a transform, so they count in their
-  // own copy only and cost little.
-  task automatic send_short_block(int copy, int length);
-    bit accepted;
+  // Rejected blocks need no transform, so they count in their own copy only
+  // and cost little.
+  // A block of 'length' beats with tlast on its last one, whose tuser
+  // differs from the block's own on beat 'odd_beat' alone (none for -1).
+  task automatic send_block(int copy, int length, int odd_beat);
+    bit         accepted;
+    logic [7:0] user;
+    user = {6'(copy), 2'(copy % 4)};
     for (int beat = 0; beat < length; beat++) begin
       s_axis_tdata[copy*64 +: 64] = {draw(copy, STREAM_BEATS), draw(copy, STREAM_BEATS)};
-      s_axis_tuser[copy*8 +: 8] = {6'd0, 2'(copy % 4)};
+      s_axis_tuser[copy*8 +: 8] = (beat == odd_beat) ? user ^ 8'h04 : user;
       s_axis_tlast[copy] = (beat == length - 1);
       s_axis_tvalid[copy] = 1'b1;
       do begin
@@ -1459,7 +1463,7 @@ module doppler_column_tb;
       fork
         automatic int lane = copy;
         repeat (lane + 1)
-          send_short_block(lane, 3 + lane);
+          send_block(lane, 3 + lane, -1);
       join_none
     repeat (80)
       clk_step();
@@ -1468,10 +1472,27 @@ module doppler_column_tb;
       apb_read_expect(COPIES'(1) << copy, ADDRESS_INGEST_ERRORS, 32'(copy + 1), "INGEST_ERRORS after short blocks");
       apb_read_expect(COPIES'(1) << copy, ADDRESS_STATUS, 32'h0000_0002, "STATUS after short blocks");
     end
+
+    // A tag that changes for one beat and comes back must still reject the
+    // block, as must a block of 257 beats.
+    for (int copy = 0; copy < COPIES; copy++)
+      fork
+        automatic int lane = copy;
+        begin
+          send_block(lane, 256, 17 + 29 * lane);
+          send_block(lane, 257, -1);
+        end
+      join_none
+    repeat (560)
+      clk_step();
+    pclk_step();
+    for (int copy = 0; copy < COPIES; copy++)
+      apb_read_expect(COPIES'(1) << copy, ADDRESS_INGEST_ERRORS, 32'(copy + 3), "INGEST_ERRORS after a one-beat tag change and a long block");
+
     apb_write_checked(8'b0101_0101, ADDRESS_INGEST_ERRORS, 32'd0);
     apb_transfer(ALL_COPIES, 1'b0, ADDRESS_INGEST_ERRORS, 32'd0);
     for (int copy = 0; copy < COPIES; copy++) begin
-      expected_errors = (copy % 2 == 0) ? 32'd0 : 32'(copy + 1);
+      expected_errors = (copy % 2 == 0) ? 32'd0 : 32'(copy + 3);
       if (apb_outcome[copy] != NORMAL || apb_read_data[copy] !== expected_errors)
         fail($sformatf("u_carrier_%0d: INGEST_ERRORS reads %h after clearing the even copies, expected %h",
                        copy, apb_read_data[copy], expected_errors));
@@ -1522,6 +1543,10 @@ module doppler_column_tb;
     // odd copies in test mode, so that one run takes both reset paths
     if ($test$plusargs("test_mode"))
       test_mode = 8'hAA;
+    // Random m_axis_tready on every copy. Sweeps are thousands of cycles
+    // apart in the cases that take it, so no sweep overruns.
+    if ($test$plusargs("stall"))
+      output_backpressure = 1'b1;
     for (int copy = 0; copy < COPIES; copy++)
       for (int stream = 0; stream < STREAMS; stream++)
         random_state[copy][stream] = 32'(seed) * 32'h9E37_79B9 + 32'(stream) * 32'h85EB_CA6B
@@ -1557,11 +1582,7 @@ module doppler_column_tb;
     fork
       drive_ready();
     join_none
-    watchdog_cycles = 60000;
-    if (test_name == "reset_apb")
-      watchdog_cycles = 60000;
-    else if (test_name == "column")
-      watchdog_cycles = 10000;
+    watchdog_cycles = (test_name == "column") ? 10000 : 60000;
     fork
       begin
         if (test_name != "reset_apb" && test_name != "column") begin
