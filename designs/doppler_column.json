@@ -69,7 +69,7 @@
       "+test=workload +until=26800 +beats=27 +stall",
       "+test=registers",
       "+test=low_bits +until=17500 +beats=2 +stall",
-      "+test=clusters +copies=C0",
+      "+test=clusters +copies=11",
       "+test=ingest_errors +copies=20",
       "+test=resets +seed=5 +test_mode +copies=08",
       "+test=startup +until=38400 +beats=11 +copies=02",
