@@ -90,7 +90,7 @@ Findings of the first review
      - The core is sized from the measured growth, with a height that is a
        multiple of 2.16 um and a width that is a multiple of 0.432 um.
      - floorplan check in CI, routed utilization
-     - passes (51.0% routed, run 005)
+     - passes (53.8% routed on the frozen outline, run 008)
    * - DR-9
      - The stage budget left out the derate on logic and tree and the local
        skew.
@@ -105,11 +105,12 @@ Findings of the first review
        failed by the top's share, and the two halves of the slot bus could not
        close together.
      - medium
-     - The I/O delays hold at the column's edge. The partition's west and east
-       budgets are tighter by the top's share, and each slot half keeps within
-       320 ps.
+     - The I/O delays hold at the column's edge. The partition's stream
+       budgets are tighter by the top's share and by the OCV of clock paths
+       that flat timing does not share (70 ps in all), and each slot half
+       keeps within 320 ps.
      - partition SDC, flat timing of the column
-     - passes (flat timing, run 004)
+     - passes (flat timing, +35.0 ps setup and +6.1 ps hold, run 008)
 
 Cases of the second review
 --------------------------
