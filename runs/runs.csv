@@ -8,3 +8,4 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
 007-signoff,sign-off (partition PASS; column flat),56.7,0,8.7,0,0,11938
 008-frozen-outline,sign-off (partition PASS; column flat),38.0,0,6.1,0,0,11905
 009-column-signoff,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
+010-column-bench,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
