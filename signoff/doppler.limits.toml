@@ -66,3 +66,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_group_cycles"
 max = 520
+
+[[goal]]
+figure = "die_area_um2"
+max = 22121
