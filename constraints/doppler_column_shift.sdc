@@ -26,8 +26,7 @@ set_load 10 [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
 set_load 10 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
-set clk_edge [at_mean_arrival clk]
-set pclk_edge [at_mean_arrival pclk]
+source [file join [file dirname [info script]] doppler_column_reference.tcl]
 
 # SCAN PORTS
 # Chains 0 to 6 of every instance shift on clk and chain 7 on pclk. Half of the period lies
@@ -45,33 +44,33 @@ for {set bit 0} {$bit < 64} {incr bit} {
         lappend clk_scan_out "scan_out\[$bit\]"
     }
 }
-set_input_delay {*}$clk_edge -max 4970 [get_ports $clk_scan_in]
-set_input_delay {*}$clk_edge -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_edge -max 4970 [get_ports $clk_scan_out]
-set_output_delay {*}$clk_edge -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}$pclk_edge -max 4970 [get_ports $pclk_scan_in]
-set_input_delay {*}$pclk_edge -min 0 [get_ports $pclk_scan_in]
-set_output_delay {*}$pclk_edge -max 4970 [get_ports $pclk_scan_out]
-set_output_delay {*}$pclk_edge -min 0 [get_ports $pclk_scan_out]
+set_input_delay {*}$clk_edge -max [expr {4970 + $clk_setup}] [get_ports $clk_scan_in]
+set_input_delay {*}$clk_edge -min $clk_hold [get_ports $clk_scan_in]
+set_output_delay {*}$clk_edge -max [expr {4970 - $clk_setup}] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports $clk_scan_out]
+set_input_delay {*}$pclk_edge -max [expr {4970 + $pclk_setup}] [get_ports $pclk_scan_in]
+set_input_delay {*}$pclk_edge -min $pclk_hold [get_ports $pclk_scan_in]
+set_output_delay {*}$pclk_edge -max [expr {4970 - $pclk_setup}] [get_ports $pclk_scan_out]
+set_output_delay {*}$pclk_edge -min [expr {-$pclk_hold}] [get_ports $pclk_scan_out]
 
 # FUNCTIONAL PORTS
 # The neighbours keep their functional budgets while the chains shift.
-set_input_delay {*}$clk_edge -max 423 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
-set_output_delay {*}$clk_edge -max 423 [get_ports {s_axis_tready[*]}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {s_axis_tready[*]}]
-set_input_delay {*}$clk_edge -max 612 [get_ports {m_axis_tready[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {m_axis_tready[*]}]
-set_output_delay {*}$clk_edge -max 612 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
-set_input_delay {*}$clk_edge -max 330 [get_ports {slot_in[*]}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {slot_in[*]}]
-set_output_delay {*}$clk_edge -max 330 [get_ports {slot_out[*]}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {slot_out[*]}]
-set_input_delay {*}$pclk_edge -max 2000 [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
-set_input_delay {*}$pclk_edge -min 0 [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
-set_output_delay {*}$pclk_edge -max 2000 [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
-set_output_delay {*}$pclk_edge -min 0 [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
+set_input_delay {*}$clk_edge -max [expr {423 + $clk_setup}] [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
+set_input_delay {*}$clk_edge -min $clk_hold [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
+set_output_delay {*}$clk_edge -max [expr {423 - $clk_setup}] [get_ports {s_axis_tready[*]}]
+set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports {s_axis_tready[*]}]
+set_input_delay {*}$clk_edge -max [expr {612 + $clk_setup}] [get_ports {m_axis_tready[*]}]
+set_input_delay {*}$clk_edge -min $clk_hold [get_ports {m_axis_tready[*]}]
+set_output_delay {*}$clk_edge -max [expr {612 - $clk_setup}] [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
+set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
+set_input_delay {*}$clk_edge -max [expr {330 + $clk_setup}] [get_ports {slot_in[*]}]
+set_input_delay {*}$clk_edge -min $clk_hold [get_ports {slot_in[*]}]
+set_output_delay {*}$clk_edge -max [expr {330 - $clk_setup}] [get_ports {slot_out[*]}]
+set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports {slot_out[*]}]
+set_input_delay {*}$pclk_edge -max [expr {2000 + $pclk_setup}] [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$pclk_edge -min $pclk_hold [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$pclk_edge -max [expr {2000 - $pclk_setup}] [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
+set_output_delay {*}$pclk_edge -min [expr {-$pclk_hold}] [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
 
 # RESETS
 # In test mode the resets reach the flops straight from the pins, without synchronizers,

@@ -20,18 +20,22 @@ PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/doppler_ss.lib)
 PARTITION_GDS = $(BUILD)/finish/doppler.gds
 PARTITION_FINAL = $(BUILD)/finish/doppler.v $(BUILD)/finish/doppler.spef
 
+# The column's constraints read the partition's mean clock arrival at each corner.
+COLUMN_CONSTRAINTS = $(COLUMN_SDC) constraints/doppler_column_shift.sdc constraints/doppler_column_reference.tcl \
+	$(wildcard $(PARTITION_VIEWS)/doppler_*_clock.tcl)
+
 # The grid drop takes the power per instance that the sign-off configuration gives.
 PARTITION_POWER_MW := $(shell python3 -c 'import tomllib; \
 	print(tomllib.load(open("$(COLUMN_CONFIG)", "rb"))["power"]["macro_mw"]["doppler"])')
 
-.PHONY: column column-synth early-column column-floorplan column-pdn column-clock column-route column-finish \
+.PHONY: column column-synth early-column column-floorplan column-pdn column-clock column-repair column-route column-finish \
 	column-gds column-picture column-bump-array flat-timing flat-timing-fails
 
 column: column-gds column-picture
 
 # SYNTHESIS
 $(COLUMN_BUILD)/synth/inputs.sha256: FORCE
-	@$(STAMP) $@ $(COLUMN_RTL) $(COLUMN_SDC) tools/synth_column.tcl $(PARTITION_LIB) "=$(SYNTH_VERSION)"
+	@$(STAMP) $@ $(COLUMN_RTL) $(COLUMN_CONSTRAINTS) tools/synth_column.tcl $(PARTITION_LIB) "=$(SYNTH_VERSION)"
 
 $(COLUMN_BUILD)/synth/doppler_column.v: $(COLUMN_BUILD)/synth/inputs.sha256
 	@mkdir -p $(@D)
@@ -88,7 +92,7 @@ $(COLUMN_BUILD)/bumps/VDD.vsrc: $(COLUMN_CONFIG) flow/column/bumps.py $(COLUMN_B
 
 # CLOCK SPINES
 $(COLUMN_BUILD)/clock/inputs.sha256: $(COLUMN_BUILD)/pdn/inputs.sha256 FORCE
-	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/clock.tcl $(COLUMN_SDC) "=$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/clock.tcl $(COLUMN_CONSTRAINTS) "=$(PNR_VERSION)"
 
 $(COLUMN_BUILD)/clock/doppler_column.odb: $(COLUMN_BUILD)/clock/inputs.sha256 $(COLUMN_BUILD)/pdn/doppler_column.odb
 	@mkdir -p $(@D)
@@ -98,13 +102,28 @@ $(COLUMN_BUILD)/clock/doppler_column.odb: $(COLUMN_BUILD)/clock/inputs.sha256 $(
 
 column-clock: $(COLUMN_BUILD)/clock/doppler_column.odb
 
-# ROUTING
-$(COLUMN_BUILD)/route/inputs.sha256: $(COLUMN_BUILD)/clock/inputs.sha256 FORCE
-	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/route.tcl $(COLUMN_SDC) "=$(PNR_VERSION)"
+# PORT TIMING
+# Setup at SS, then hold at FF, each in a session with its own corner.
+$(COLUMN_BUILD)/repair/inputs.sha256: $(COLUMN_BUILD)/clock/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/repair.tcl $(COLUMN_CONSTRAINTS) "=$(PNR_VERSION)"
 
-$(COLUMN_BUILD)/route/doppler_column.odb: $(COLUMN_BUILD)/route/inputs.sha256 $(COLUMN_BUILD)/clock/doppler_column.odb
+$(COLUMN_BUILD)/repair/doppler_column_FF.odb: $(COLUMN_BUILD)/repair/inputs.sha256 $(COLUMN_BUILD)/clock/doppler_column.odb
 	@mkdir -p $(@D)
-	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/clock/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) flow/column/route.tcl \
+	$(COLUMN_ENV) CORNER=SS PREVIOUS=$(COLUMN_BUILD)/clock/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) \
+		flow/column/repair.tcl > $(@D)/log_SS.txt 2>&1 || { tail -30 $(@D)/log_SS.txt; exit 1; }
+	$(COLUMN_ENV) CORNER=FF PREVIOUS=$(@D)/doppler_column_SS.odb RESULTS=$(@D) $(COLUMN_RUN) \
+		flow/column/repair.tcl > $(@D)/log_FF.txt 2>&1 || { rm -f $@; tail -30 $(@D)/log_FF.txt; exit 1; }
+	@cat $(@D)/slack_SS.rpt $(@D)/slack_FF.rpt
+
+column-repair: $(COLUMN_BUILD)/repair/doppler_column_FF.odb
+
+# ROUTING
+$(COLUMN_BUILD)/route/inputs.sha256: $(COLUMN_BUILD)/repair/inputs.sha256 FORCE
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/route.tcl $(COLUMN_CONSTRAINTS) "=$(PNR_VERSION)"
+
+$(COLUMN_BUILD)/route/doppler_column.odb: $(COLUMN_BUILD)/route/inputs.sha256 $(COLUMN_BUILD)/repair/doppler_column_FF.odb
+	@mkdir -p $(@D)
+	$(COLUMN_ENV) PREVIOUS=$(COLUMN_BUILD)/repair/doppler_column_FF.odb RESULTS=$(@D) $(COLUMN_RUN) flow/column/route.tcl \
 		> $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
 	@grep '^abutted nets joined' $(@D)/log.txt
 	@echo "router violations: $$(grep -c '^violation type' $(@D)/drc.rpt)"
@@ -113,7 +132,7 @@ column-route: $(COLUMN_BUILD)/route/doppler_column.odb
 
 # FILL, OUTPUTS, SPINE SKEW AND GRID DROP
 $(COLUMN_BUILD)/finish/inputs.sha256: $(COLUMN_BUILD)/route/inputs.sha256 FORCE
-	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/finish.tcl $(COLUMN_SDC) $(COLUMN_CONFIG) \
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/finish.tcl $(COLUMN_CONSTRAINTS) $(COLUMN_CONFIG) \
 		"=$(PNR_VERSION)" "=partition power $(PARTITION_POWER_MW) mW"
 
 $(COLUMN_BUILD)/finish/doppler_column.odb: $(COLUMN_BUILD)/finish/inputs.sha256 $(COLUMN_BUILD)/route/doppler_column.odb \
@@ -174,6 +193,7 @@ flat-timing-fails: $(COLUMN_BUILD)/finish/doppler_column.odb
 	@ls $(PARTITION_FINAL) > /dev/null
 	@mkdir -p $(FLAT_REPORTS)/cut_period
 	sed 's/-period 941 /-period 700 /' $(COLUMN_SDC) > $(FLAT_REPORTS)/cut_period/func.sdc
+	cp constraints/doppler_column_reference.tcl $(FLAT_REPORTS)/cut_period/
 	@grep -q -- '-period 700 ' $(FLAT_REPORTS)/cut_period/func.sdc
 	@if $(FLAT_ENV) MODE=func SDC=$(abspath $(FLAT_REPORTS))/cut_period/func.sdc REPORTS=$(FLAT_REPORTS)/cut_period \
 		$(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_REPORTS)/cut_period.log 2>&1; then \

@@ -14,9 +14,8 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-# Only slew, load and wire length are repaired here. The instances' views count their
-# inner clock latency into every arc, while the port delays count from the mean arrival at
-# their registers, which only flat timing sees, so setup and hold are judged there.
+# Setup and hold at the ports are repaired before, one corner a session, since each corner
+# has its own reference. Here only slew, load and wire length are.
 global_route -start_incremental
 repair_design
 detailed_placement

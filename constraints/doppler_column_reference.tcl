@@ -1,0 +1,58 @@
+# OUTSIDE CLOCK REFERENCE
+# The registers outside the column are clocked at the mean arrival at all instances'
+# registers. Where the instances are timing views, no register is seen and at_mean_arrival
+# gives the bare clock, which would time every port from the ideal edge at the clk pin, about
+# 430 ps ahead of the registers at SS. The reference is then the instance clock pin nearest
+# the mean of all instances' pins, and the partition's own mean arrival from its clk pin, as
+# its routed tree gives it, is added to the input delays and taken from the output delays.
+# The session names its corner in SIGNOFF_CORNER (sign-off) or column_corner (the column's
+# port repair). Sessions with both corners repair no port timing, so there setup budgets
+# take the slow corner's arrival and hold budgets the fast corner's, and hold at SS reads
+# pessimistic by the difference.
+proc column_reference {clock} {
+    set edge [at_mean_arrival $clock]
+    if {"-reference_pin" in $edge || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list $edge 0.0 0.0]
+    }
+
+    # INSTANCE PINS
+    set times {}
+    foreach pin [get_pins u_carrier_*/$clock] {
+        dict set times $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set nearest ""
+    dict for {pin time} $times {
+        if {$nearest eq "" || abs($time - $mean) < abs([dict get $times $nearest] - $mean)} { set nearest $pin }
+    }
+    set residual [expr {$mean - [dict get $times $nearest]}]
+
+    # PARTITION ARRIVAL
+    set views [file join [file dirname [info script]] .. build doppler views]
+    set partition_clock_arrival {}
+    foreach tag {SS TT FF} {
+        set file [file join $views doppler_[string tolower $tag]_clock.tcl]
+        if {[file exists $file]} { source $file }
+    }
+    if {[info exists ::SIGNOFF_CORNER]} {
+        set setup_corner $::SIGNOFF_CORNER
+        set hold_corner $::SIGNOFF_CORNER
+    } elseif {[info exists ::column_corner]} {
+        set setup_corner $::column_corner
+        set hold_corner $::column_corner
+    } else {
+        set setup_corner SS
+        set hold_corner FF
+    }
+    foreach tag [list $setup_corner $hold_corner] {
+        if {![dict exists $partition_clock_arrival $tag $clock]} {
+            error "column_reference: no mean arrival of $clock at $tag in $views; build the partition's views first"
+        }
+    }
+    set setup_offset [expr {[dict get $partition_clock_arrival $setup_corner $clock] + $residual}]
+    set hold_offset [expr {[dict get $partition_clock_arrival $hold_corner $clock] + $residual}]
+    return [list [list -clock $clock -reference_pin $nearest] $setup_offset $hold_offset]
+}
+
+lassign [column_reference clk] clk_edge clk_setup clk_hold
+lassign [column_reference pclk] pclk_edge pclk_setup pclk_hold
