@@ -84,7 +84,11 @@ foreach pair $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set leaves [register_leaves $net]
     if {![llength $leaves]} { error "no leaf buffer under [$net getName] for [$sram getName]" }
-    set nearest [lindex [lsort -integer -index 1 [lmap leaf $leaves { list $leaf [distance $leaf $x $y] }]] 0]
+    set distances {}
+    foreach leaf $leaves {
+        lappend distances [list $leaf [distance $leaf $x $y]]
+    }
+    set nearest [lindex [lsort -integer -index 1 $distances] 0]
     lassign $nearest leaf gap
     if {$gap <= $near_limit} {
         $pin connect [[$leaf findITerm Y] getNet]

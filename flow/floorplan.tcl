@@ -37,13 +37,19 @@ set macro_places [dict create \
     u_bank_2 [list $bank_column $top_edge R0] \
     u_bank_3 [list $east_banks $top_edge MY] \
     u_history [list [expr {$die_width - $history_width}] 0 R0]]
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
 if {[llength $macros] != [dict size $macro_places]} {
     error "found [llength $macros] macros, expected [dict size $macro_places]"
 }
 foreach inst $macros {
     set name [$inst getName]
-    set matches [lmap unit [dict keys $macro_places] { expr {[regexp "(^|\[./\])$unit\[./\]" $name] ? $unit : [continue]} }]
+    set matches {}
+    foreach unit [dict keys $macro_places] {
+        if {[regexp "(^|\[./\])$unit\[./\]" $name]} { lappend matches $unit }
+    }
     if {[llength $matches] != 1} { error "macro $name belongs to no single memory of the floorplan" }
     lassign [dict get $macro_places [lindex $matches 0]] x y orientation
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -59,12 +65,17 @@ while {[gets $pins line] >= 0} {
     if {$line eq ""} continue
     lassign [split $line ,] side layer bus first step
     if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $bus -> base low high]} {
-        set names [lmap bit [lsearch -all [lrepeat [expr {$high - $low + 1}] x] x] { format "%s\[%d\]" $base [expr {$low + $bit}] }]
+        set names {}
+        for {set bit $low} {$bit <= $high} {incr bit} {
+            lappend names "$base\[$bit\]"
+        }
     } else {
         set names [list $bus]
     }
-    foreach name $names index [lsearch -all $names *] {
+    set index 0
+    foreach name $names {
         set offset [expr {$first + $index * $step}]
+        incr index
         switch $side {
             west { set location [list 0 $offset] }
             east { set location [list $die_width $offset] }

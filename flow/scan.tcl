@@ -5,9 +5,10 @@
 proc swap_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set flops [lmap inst [$block getInsts] {
-        expr {[regexp {^DFFHQNx[123]_ASAP7_75t_S?L$} [[$inst getMaster] getName]] ? $inst : [continue]}
-    }]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^DFFHQNx[123]_ASAP7_75t_S?L$} [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
     foreach inst $flops {
         regsub {^DFFHQN} [[$inst getMaster] getName] SDFH scan_name
         set name [$inst getName]
@@ -97,17 +98,19 @@ proc stitch_scan_chains {chain_clocks} {
     set block [ord::get_db_block]
     set scan_enable [[$block findBTerm scan_en] getNet]
     set domains [register_domains [lsort -unique $chain_clocks]]
-    set flops [lmap inst [$block getInsts] {
-        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
-    }]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
 
     set chains {}
     foreach clock [lsort -unique $chain_clocks] {
-        set members [lmap inst $flops {
+        set members {}
+        foreach inst $flops {
             set name [$inst getName]
             if {![dict exists $domains $name]} { error "scan flop $name has no clock" }
-            expr {[dict get $domains $name] eq $clock ? $inst : [continue]}
-        }]
+            if {[dict get $domains $name] eq $clock} { lappend members $inst }
+        }
         set count [llength [lsearch -all $chain_clocks $clock]]
         dict set chains $clock [order_chains $members $count]
     }
@@ -178,16 +181,27 @@ proc group_by_place {iterms size} {
 proc build_buffer_tree {net_name fanout buffer_cell prefix} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
     set level 0
     set buffers 0
     while {1} {
         set groups [group_by_place $loads $fanout]
         set next {}
         foreach group $groups {
-            set x [expr {([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]]) / [llength $group]}]
-            set y [expr {([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]]) / [llength $group]}]
-            set pins [lmap entry $group { sta::db_to_sta_pin [lindex $entry 0] }]
+            set x_sum 0
+            set y_sum 0
+            set pins {}
+            foreach entry $group {
+                lassign $entry iterm x y
+                incr x_sum $x
+                incr y_sum $y
+                lappend pins [sta::db_to_sta_pin $iterm]
+            }
+            set x [expr {$x_sum / [llength $group]}]
+            set y [expr {$y_sum / [llength $group]}]
             set name ${prefix}_${level}_[llength $next]
             set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

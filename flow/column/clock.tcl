@@ -58,13 +58,19 @@ foreach port {clk pclk} x [list $spine_x [expr {$spine_x - 2.7}]] {
     set root [$block findInst port_buffer_$port]
     $root swapMaster [[ord::get_db] findMaster $spine_buffer]
     set net [[$root findITerm Y] getNet]
-    set sinks [lsort -command {apply {{a b} { expr {[pin_y $a] < [pin_y $b] ? -1 : 1} }}} \
-        [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    set sinks [lsort -command {apply {{a b} { expr {[pin_y $a] < [pin_y $b] ? -1 : 1} }}} $inputs]
     foreach iterm $sinks { $iterm disconnect }
     set y [expr {([pin_y [lindex $sinks 0]] + [pin_y [lindex $sinks end]]) / 2}]
     $root setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     spine_drive spine_${port}_ $net $y $sinks $x
-    set cells [lmap inst [$block getInsts] { expr {[string match spine_${port}_* [$inst getName]] ? $inst : [continue]} }]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match spine_${port}_* [$inst getName]]} { lappend cells $inst }
+    }
     puts $spine_report "$port: [llength $sinks] instance pins, [expr {[llength $cells] + 1}] buffers"
 }
 close $spine_report

@@ -32,9 +32,11 @@ for {set copy 0} {$copy < $copies} {incr copy} {
 # shared by all instances lie on the west edge at mid-height: clocks and resets at the mean
 # of their instance pins, so that the spine is balanced, and the APB bus below them.
 proc instance_pins {bterm} {
-    lmap iterm [[$bterm getNet] getITerms] {
-        expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+    set pins {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend pins $iterm }
     }
+    return $pins
 }
 
 proc pin_centre {iterm} {
@@ -65,15 +67,24 @@ foreach bterm [$block getBTerms] {
 
 set spine_ports {rst_n clk pclk presetn}
 foreach name $spine_ports {
-    set ys [lmap iterm [instance_pins [$block findBTerm $name]] { lindex [pin_centre $iterm] 1 }]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set pins [instance_pins [$block findBTerm $name]]
+    set y_sum 0
+    foreach iterm $pins {
+        set y_sum [expr {$y_sum + [lindex [pin_centre $iterm] 1]}]
+    }
+    set y [expr {$y_sum / [llength $pins]}]
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
     if {$name eq "rst_n"} { set bus_top [expr {$y - 0.96}] }
 }
-set bus [lsort -dictionary [lmap name $shared { expr {$name in $spine_ports ? [continue] : $name} }]]
-foreach name $bus index [lsearch -all $bus *] {
+set bus {}
+foreach name $shared {
+    if {$name ni $spine_ports} { lappend bus $name }
+}
+set index 0
+foreach name [lsort -dictionary $bus] {
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 [expr {$bus_top - 0.384 * $index}]] \
         -force_to_die_boundary
+    incr index
 }
 
 # ROWS AND TAPS
@@ -89,8 +100,11 @@ set added 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[dict exists $tapped [$box yMin]]} {
-        set inside [lmap x [dict get $tapped [$box yMin]] { expr {$x >= [$box xMin] && $x < [$box xMax] ? $x : [continue]} }]
-        if {[llength $inside]} continue
+        set inside 0
+        foreach x [dict get $tapped [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { incr inside }
+        }
+        if {$inside} continue
     }
     set inst [odb::dbInst_create $block $tap_master TAP_CHANNEL_$added]
     $inst setOrient [$row getOrient]
