@@ -1,4 +1,4 @@
-set corners {{ss SS} {ff FF}}
+set corners {{ss SS} {tt TT} {ff FF}}
 source [file join [file dirname [info script]] setup.tcl]
 read_db $env(PREVIOUS)
 set reports $env(RESULTS)
@@ -45,7 +45,7 @@ set max_skew 10.0
 set spine [open $reports/spine.rpt w]
 set spine_failed 0
 foreach clock {clk pclk} {
-    foreach corner {ss ff} {
+    foreach corner {ss tt ff} {
         set arrivals {}
         for {set copy 0} {$copy < $copies} {incr copy} {
             with_output_to_variable text { report_arrival -scene $corner -digits 3 u_carrier_$copy/$clock }
@@ -64,10 +64,11 @@ foreach clock {clk pclk} {
 close $spine
 
 # TIMING
-# Slack here is against the instances' views, whose arcs hold their own clock latency, so
-# it is a record only. Flat timing judges the port budgets.
+# With all corners loaded, the constraints take the slow corner's reference for setup and
+# the fast corner's for hold, so this slack is a record only. Sign-off and flat timing judge
+# the port budgets.
 set summary [open $reports/summary.rpt w]
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     puts $summary [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
