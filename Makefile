@@ -116,4 +116,5 @@ include ci.mk
 include flow/simchecks.mk
 include flow/backend.mk
 include flow/column.mk
+include flow/column_feed.mk
 include flow/signoff.mk

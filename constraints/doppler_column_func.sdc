@@ -28,30 +28,30 @@ source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] doppler_column_reference.tcl]
 
 # STREAM IN (clk)
-set_input_delay {*}$clk_edge -max [expr {423 + $clk_setup}] [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
-set_input_delay {*}$clk_edge -min $clk_hold [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
-set_output_delay {*}$clk_edge -max [expr {423 - $clk_setup}] [get_ports {s_axis_tready[*]}]
-set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports {s_axis_tready[*]}]
+set_input_delay {*}$clk_edge -max [expr {423 + $clk_late}] [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
+set_input_delay {*}$clk_edge -min $clk_early [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast[*] s_axis_tvalid[*]}]
+set_output_delay {*}$clk_edge -max [expr {423 - $clk_early}] [get_ports {s_axis_tready[*]}]
+set_output_delay {*}$clk_edge -min [expr {-$clk_late}] [get_ports {s_axis_tready[*]}]
 
 # STREAM OUT (clk)
-set_input_delay {*}$clk_edge -max [expr {612 + $clk_setup}] [get_ports {m_axis_tready[*]}]
-set_input_delay {*}$clk_edge -min $clk_hold [get_ports {m_axis_tready[*]}]
-set_output_delay {*}$clk_edge -max [expr {612 - $clk_setup}] [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
-set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
+set_input_delay {*}$clk_edge -max [expr {612 + $clk_late}] [get_ports {m_axis_tready[*]}]
+set_input_delay {*}$clk_edge -min $clk_early [get_ports {m_axis_tready[*]}]
+set_output_delay {*}$clk_edge -max [expr {612 - $clk_early}] [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
+set_output_delay {*}$clk_edge -min [expr {-$clk_late}] [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast[*] m_axis_tvalid[*]}]
 
 # SLOT TIMING (clk)
 # Only the ends of the chain are column ports. The bus between neighbours is timed inside,
 # from the slot_out register of one instance to the slot_in register of the next.
-set_input_delay {*}$clk_edge -max [expr {330 + $clk_setup}] [get_ports {slot_in[*]}]
-set_input_delay {*}$clk_edge -min $clk_hold [get_ports {slot_in[*]}]
-set_output_delay {*}$clk_edge -max [expr {330 - $clk_setup}] [get_ports {slot_out[*]}]
-set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports {slot_out[*]}]
+set_input_delay {*}$clk_edge -max [expr {330 + $clk_late}] [get_ports {slot_in[*]}]
+set_input_delay {*}$clk_edge -min $clk_early [get_ports {slot_in[*]}]
+set_output_delay {*}$clk_edge -max [expr {330 - $clk_early}] [get_ports {slot_out[*]}]
+set_output_delay {*}$clk_edge -min [expr {-$clk_late}] [get_ports {slot_out[*]}]
 
 # REGISTER BUS (pclk)
-set_input_delay {*}$pclk_edge -max [expr {2000 + $pclk_setup}] [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
-set_input_delay {*}$pclk_edge -min $pclk_hold [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
-set_output_delay {*}$pclk_edge -max [expr {2000 - $pclk_setup}] [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
-set_output_delay {*}$pclk_edge -min [expr {-$pclk_hold}] [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
+set_input_delay {*}$pclk_edge -max [expr {2000 + $pclk_late}] [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$pclk_edge -min $pclk_early [get_ports {apb_paddr[*] apb_psel[*] apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$pclk_edge -max [expr {2000 - $pclk_early}] [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
+set_output_delay {*}$pclk_edge -min [expr {-$pclk_late}] [get_ports {apb_prdata[*] apb_pready[*] apb_pslverr[*]}]
 
 # SCAN PORTS
 # Chains 0 to 6 of every instance shift on clk and chain 7 on pclk. The port buffer and
@@ -69,14 +69,14 @@ for {set bit 0} {$bit < 64} {incr bit} {
         lappend clk_scan_out "scan_out\[$bit\]"
     }
 }
-set_input_delay {*}$clk_edge -max [expr {440 + $clk_setup}] [get_ports $clk_scan_in]
-set_input_delay {*}$clk_edge -min $clk_hold [get_ports $clk_scan_in]
-set_output_delay {*}$clk_edge -max [expr {440 - $clk_setup}] [get_ports $clk_scan_out]
-set_output_delay {*}$clk_edge -min [expr {-$clk_hold}] [get_ports $clk_scan_out]
-set_input_delay {*}$pclk_edge -max [expr {2000 + $pclk_setup}] [get_ports $pclk_scan_in]
-set_input_delay {*}$pclk_edge -min $pclk_hold [get_ports $pclk_scan_in]
-set_output_delay {*}$pclk_edge -max [expr {2000 - $pclk_setup}] [get_ports $pclk_scan_out]
-set_output_delay {*}$pclk_edge -min [expr {-$pclk_hold}] [get_ports $pclk_scan_out]
+set_input_delay {*}$clk_edge -max [expr {440 + $clk_late}] [get_ports $clk_scan_in]
+set_input_delay {*}$clk_edge -min $clk_early [get_ports $clk_scan_in]
+set_output_delay {*}$clk_edge -max [expr {440 - $clk_early}] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_edge -min [expr {-$clk_late}] [get_ports $clk_scan_out]
+set_input_delay {*}$pclk_edge -max [expr {2000 + $pclk_late}] [get_ports $pclk_scan_in]
+set_input_delay {*}$pclk_edge -min $pclk_early [get_ports $pclk_scan_in]
+set_output_delay {*}$pclk_edge -max [expr {2000 - $pclk_early}] [get_ports $pclk_scan_out]
+set_output_delay {*}$pclk_edge -min [expr {-$pclk_late}] [get_ports $pclk_scan_out]
 
 # RESETS
 # rst_n and presetn are asserted asynchronously and released through each instance's

@@ -2,13 +2,15 @@
 # The registers outside the column are clocked at the mean arrival at all instances'
 # registers. Where the instances are timing views, no register is seen and at_mean_arrival
 # gives the bare clock, which would time every port from the ideal edge at the clk pin, about
-# 430 ps ahead of the registers at SS. The reference is then the instance clock pin nearest
+# 370 ps ahead of the registers at SS. The reference is then the instance clock pin nearest
 # the mean of all instances' pins, and the partition's own mean arrival from its clk pin, as
-# its routed tree gives it, is added to the input delays and taken from the output delays.
+# its routed tree gives it, is added: the mean of the late arrivals where the outside
+# register launches (input delays, output hold), and of the early ones where it captures
+# (output setup, input hold), as a register of the column's own would be timed.
 # The session names its corner in SIGNOFF_CORNER (sign-off) or column_corner (the column's
-# port repair). Sessions with both corners repair no port timing, so there setup budgets
-# take the slow corner's arrival and hold budgets the fast corner's, and hold at SS reads
-# pessimistic by the difference.
+# port repair). Sessions with several corners repair no port timing, and there the late
+# arrivals are the slow corner's and the early ones the fast corner's, which bounds every
+# check from the pessimistic side.
 proc column_reference {clock} {
     set edge [at_mean_arrival $clock]
     if {"-reference_pin" in $edge || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
@@ -35,24 +37,24 @@ proc column_reference {clock} {
         if {[file exists $file]} { source $file }
     }
     if {[info exists ::SIGNOFF_CORNER]} {
-        set setup_corner $::SIGNOFF_CORNER
-        set hold_corner $::SIGNOFF_CORNER
+        set late_corner $::SIGNOFF_CORNER
+        set early_corner $::SIGNOFF_CORNER
     } elseif {[info exists ::column_corner]} {
-        set setup_corner $::column_corner
-        set hold_corner $::column_corner
+        set late_corner $::column_corner
+        set early_corner $::column_corner
     } else {
-        set setup_corner SS
-        set hold_corner FF
+        set late_corner SS
+        set early_corner FF
     }
-    foreach tag [list $setup_corner $hold_corner] {
+    foreach tag [list $late_corner $early_corner] {
         if {![dict exists $partition_clock_arrival $tag $clock]} {
             error "column_reference: no mean arrival of $clock at $tag in $views; build the partition's views first"
         }
     }
-    set setup_offset [expr {[dict get $partition_clock_arrival $setup_corner $clock] + $residual}]
-    set hold_offset [expr {[dict get $partition_clock_arrival $hold_corner $clock] + $residual}]
-    return [list [list -clock $clock -reference_pin $nearest] $setup_offset $hold_offset]
+    set late [expr {[dict get $partition_clock_arrival $late_corner $clock late] + $residual}]
+    set early [expr {[dict get $partition_clock_arrival $early_corner $clock early] + $residual}]
+    return [list [list -clock $clock -reference_pin $nearest] $late $early]
 }
 
-lassign [column_reference clk] clk_edge clk_setup clk_hold
-lassign [column_reference pclk] pclk_edge pclk_setup pclk_hold
+lassign [column_reference clk] clk_edge clk_late clk_early
+lassign [column_reference pclk] pclk_edge pclk_late pclk_early

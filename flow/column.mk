@@ -83,8 +83,11 @@ column-pdn: $(COLUMN_BUILD)/pdn/doppler_column.odb
 
 # The bump array of the sign-off configuration is written from the grid by hand, after the
 # partition's outline or straps change, and committed with it.
+# Two rows of bumps to each instance is the feed that the column notes derive.
+BUMP_ROWS = 2
+
 column-bump-array: $(COLUMN_BUILD)/pdn/doppler_column.odb
-	python3 flow/column/bump_array.py $(COLUMN_BUILD)/pdn/doppler_column.def $(COLUMN_CONFIG)
+	python3 flow/column/bump_array.py $(COLUMN_BUILD)/pdn/doppler_column.def $(COLUMN_CONFIG) $(BUMP_ROWS)
 
 # Every bump of the sign-off configuration must land on an M9 wire of its net.
 $(COLUMN_BUILD)/bumps/VDD.vsrc: $(COLUMN_CONFIG) flow/column/bumps.py $(COLUMN_BUILD)/pdn/doppler_column.odb

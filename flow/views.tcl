@@ -19,10 +19,21 @@ if {![info exists env(ABSTRACT)]} {
 
     # CLOCK ARRIVAL
     # The column times its ports from the mean arrival at these registers, which its own
-    # session cannot see through the view.
+    # session cannot see through the view. The means of the early and the late arrivals go
+    # with it, since a launch outside takes the late one and a capture the early one.
     set file [open $env(RESULTS)/doppler_${corner}_clock.tcl w]
     foreach clock {clk pclk} {
-        puts $file [format "dict set partition_clock_arrival %s %s %.2f" $tag $clock [mean_clock_arrival $clock]]
+        set early 0.0
+        set late 0.0
+        set count 0
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            set early [expr {$early + [get_property $pin arrival_min_rise]}]
+            set late [expr {$late + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        puts $file [format "dict set partition_clock_arrival %s %s {mean %.2f early %.2f late %.2f registers %d}" \
+            $tag $clock [mean_clock_arrival $clock] [expr {$early / $count}] [expr {$late / $count}] $count]
     }
     close $file
 }

@@ -68,6 +68,7 @@ close $spine
 # the fast corner's for hold, so this slack is a record only. Sign-off and flat timing judge
 # the port budgets.
 set summary [open $reports/summary.rpt w]
+puts $summary "bounds only: the outside registers at the late arrivals of SS and the early ones of FF"
 foreach corner {ss tt ff} {
     puts $summary [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
