@@ -32,13 +32,15 @@ $(BUILD)/route/doppler.odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/doppler.od
 
 route: $(BUILD)/route/doppler.odb
 
+include flow/eco.mk
+
 # FILL AND OUTPUTS
-$(BUILD)/finish/inputs.sha256: $(BUILD)/route/inputs.sha256 FORCE
+$(BUILD)/finish/inputs.sha256: $(BUILD)/eco/inputs.sha256 FORCE
 	@$(STAMP) $@ $< $(BACKEND_COMMON) flow/finish.tcl $(SDC) $(call hook,finish) "=$(PNR_VERSION)"
 
-$(BUILD)/finish/doppler.odb: $(BUILD)/finish/inputs.sha256 $(BUILD)/route/doppler.odb
+$(BUILD)/finish/doppler.odb: $(BUILD)/finish/inputs.sha256 $(BUILD)/eco/doppler.odb
 	@mkdir -p $(@D)
-	$(STAGE_ENV) PREVIOUS=$(BUILD)/route/doppler.odb RESULTS=$(@D) STAGE_HOOK=$(call hook,finish) \
+	$(STAGE_ENV) PREVIOUS=$(BUILD)/eco/doppler.odb RESULTS=$(@D) STAGE_HOOK=$(call hook,finish) \
 		$(PINNED) $(PNR_RUN) flow/finish.tcl > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/checks.rpt $(@D)/summary.rpt
 
