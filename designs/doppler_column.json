@@ -66,15 +66,15 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +until=26800 +beats=27 +stall",
-      "+test=registers",
-      "+test=low_bits +until=17500 +beats=2 +stall",
-      "+test=clusters +copies=11",
-      "+test=ingest_errors +copies=20",
-      "+test=resets +seed=5 +test_mode +copies=08",
-      "+test=startup +until=38400 +beats=11 +copies=02",
-      "+test=reset_apb +seed=7",
-      "+test=column"
+      "+test=workload +seed=1 +strobes=4 +stall",
+      "+test=registers +seed=2",
+      "+test=startup +seed=3 +strobes=6 +one_copy",
+      "+test=clusters +seed=4 +one_copy",
+      "+test=ingest_errors +seed=5 +one_copy",
+      "+test=resets +seed=6 +test_mode +one_copy",
+      "+test=low_bits +seed=7 +strobes=2 +stall",
+      "+test=reset_apb +seed=8",
+      "+test=column +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,8 +83,9 @@ column-pdn: $(COLUMN_BUILD)/pdn/doppler_column.odb
 
 # The bump array of the sign-off configuration is written from the grid by hand, after the
 # partition's outline or straps change, and committed with it.
-# Two rows of bumps to each instance is the feed that the column notes derive.
-BUMP_ROWS = 2
+# Three rows of bumps to each instance: sign-off read 2.62% with the two rows that the column
+# notes derive (run 011).
+BUMP_ROWS = 3
 
 column-bump-array: $(COLUMN_BUILD)/pdn/doppler_column.odb
 	python3 flow/column/bump_array.py $(COLUMN_BUILD)/pdn/doppler_column.def $(COLUMN_CONFIG) $(BUMP_ROWS)

@@ -16,6 +16,7 @@ module doppler_column_tb;
   localparam int  APB_TIMEOUT = 64;
   localparam int  ERROR_LIMIT = 20;
   localparam int  STREAMS = 5;
+  localparam int  STROBE_DEPTH = 64;
 
   localparam logic [7:0] KIND_BEAT = 8'h01;
   localparam logic [7:0] KIND_SLOT = 8'h02;
@@ -598,8 +599,7 @@ module doppler_column_tb;
   int           beat_records [0:STIMULUS_DEPTH-1];    // stimulus index of each BEAT record
   int           beat_count = 0;
   int           end_cycle = -1;
-  int           cut_cycle = -1;
-  int           cut_beats = -1;
+  int           cut_strobes = -1;                     // symbol strobes played by a cut run
   int           beats_left [COPIES];
   int           apb_left = 0;
   int           figure_profiles = 0;
@@ -618,14 +618,22 @@ module doppler_column_tb;
       ready_mode[copy] = 2;
     end
 
-  // A cut run stops at cut_cycle, which must lie between two sweeps and
-  // clear of APB accesses. Exactly cut_beats expected beats come before it,
-  // as the model's timeline gives them (model/make_cases.py --trace).
+  // A cut run plays the first cut_strobes symbol strobes of its case and
+  // ends at the next one, when the last sweep is over. Every beat carries
+  // the symbol index of its strobe in tuser[3:0], and a strobe with no live
+  // track sends no sweep, so the expected beats are those of the sweeps that
+  // match the first strobes in turn. A wrong count fails the run on the RTL.
   task automatic load_case(string name);
     string      folder;
     int         previous_time;
     int         figures;
-    int         outs;
+    int         strobes;
+    int         sweeps;
+    int         beats;
+    int         first;
+    int         last;
+    bit         cut_made;
+    logic [3:0] strobe_symbol [0:STROBE_DEPTH-1];
     logic [7:0] kind;
     folder = {"tests/cases/", name};
     for (int i = 0; i < STIMULUS_DEPTH; i++)
@@ -636,6 +644,8 @@ module doppler_column_tb;
     $readmemh({folder, "/expected.hex"}, expected);
 
     previous_time = 0;
+    strobes = 0;
+    cut_made = 1'b0;
     while (stimulus_count < STIMULUS_DEPTH && stimulus[stimulus_count][127:120] != 8'h00) begin
       kind = stimulus[stimulus_count][127:120];
       if ($isunknown(stimulus[stimulus_count]) || kind > KIND_RESET)
@@ -643,10 +653,20 @@ module doppler_column_tb;
       if (int'(stimulus[stimulus_count][119:88]) < previous_time)
         fail($sformatf("%s/stimulus.hex record %0d is out of time order", folder, stimulus_count + 1));
       previous_time = int'(stimulus[stimulus_count][119:88]);
-      if (cut_cycle >= 0 && previous_time >= cut_cycle) begin
-        stimulus[stimulus_count] = {KIND_END, 32'(cut_cycle), 88'd0};
-        end_cycle = cut_cycle;
-        stimulus_count++;
+      if (kind == KIND_SLOT && stimulus[stimulus_count][0]) begin
+        if (strobes == cut_strobes) begin
+          stimulus[stimulus_count] = {KIND_END, 32'(previous_time), 88'd0};
+          end_cycle = previous_time;
+          cut_made = 1'b1;
+          stimulus_count++;
+          break;
+        end
+        if (strobes < STROBE_DEPTH)
+          strobe_symbol[strobes] = stimulus[stimulus_count][5:2];
+        strobes++;
+      end
+      if (kind == KIND_RESET && cut_strobes >= 0) begin
+        fail($sformatf("%s/stimulus.hex has a reset before the cut, whose dropped beats the cut cannot count", folder));
         break;
       end
       if (kind == KIND_BEAT) begin
@@ -663,21 +683,20 @@ module doppler_column_tb;
       fail($sformatf("%s/stimulus.hex fills the bench's %0d records", folder, STIMULUS_DEPTH));
     if (stimulus_count == 0)
       fail($sformatf("%s/stimulus.hex holds no records", folder));
-    if (end_cycle < 0)
-      fail($sformatf("%s/stimulus.hex has no END record%s", folder, cut_cycle >= 0 ? " before the cut" : ""));
+    if (cut_strobes >= STROBE_DEPTH)
+      fail($sformatf("a cut after %0d strobes exceeds the bench's %0d", cut_strobes, STROBE_DEPTH));
+    if (cut_strobes >= 0 && !cut_made && errors == 0)
+      fail($sformatf("%s/stimulus.hex has %0d symbol strobes, too few for a cut after %0d", folder, strobes, cut_strobes));
+    else if (end_cycle < 0)
+      fail($sformatf("%s/stimulus.hex has no END record", folder));
     for (int copy = 0; copy < COPIES; copy++)
       beats_left[copy] = beat_count;
 
     figures = 0;
-    outs = 0;
     while (expected_count < EXPECTED_DEPTH && expected[expected_count][127:120] != 8'h00) begin
       kind = expected[expected_count][127:120];
       if ($isunknown(expected[expected_count]) || kind > KIND_FIGURE || expected[expected_count][119:88] != 32'd0)
         fail($sformatf("%s/expected.hex record %0d cannot be read: %h", folder, expected_count + 1, expected[expected_count]));
-      if (cut_cycle >= 0 && (kind == KIND_FIGURE || (kind == KIND_OUT && outs == cut_beats)))
-        break;
-      if (kind == KIND_OUT)
-        outs++;
       if (kind == KIND_FIGURE) begin
         figures++;
         figure_profiles = int'(expected[expected_count][31:0]);
@@ -686,10 +705,33 @@ module doppler_column_tb;
     end
     if (expected_count == EXPECTED_DEPTH)
       fail($sformatf("%s/expected.hex fills the bench's %0d records", folder, EXPECTED_DEPTH));
-    if (cut_cycle >= 0 && outs != cut_beats)
-      fail($sformatf("%s/expected.hex holds %0d beats, fewer than the %0d of the cut", folder, outs, cut_beats));
     if (figures > 1 || (figures == 1 && figure_profiles <= 0))
       fail($sformatf("%s/expected.hex needs at most one FIGURE record with a positive count", folder));
+
+    // sweeps of the first strobes
+    if (cut_strobes >= 0 && errors == 0) begin
+      sweeps = 0;
+      beats = 0;
+      last = 0;
+      for (int strobe = 0; strobe < cut_strobes; strobe++) begin
+        first = last;
+        if (first >= expected_count || expected[first][127:120] != KIND_OUT || expected[first][51:48] != strobe_symbol[strobe])
+          continue;
+        last = first;
+        while (last < expected_count && expected[last][127:120] == KIND_OUT && !expected[last][56]
+               && expected[last][51:48] == strobe_symbol[strobe])
+          last++;
+        if (last >= expected_count || expected[last][127:120] != KIND_OUT || expected[last][51:48] != strobe_symbol[strobe])
+          fail($sformatf("%s/expected.hex: the sweep from record %0d ends without tlast", folder, first + 1));
+        last++;
+        sweeps++;
+        beats += last - first;
+      end
+      expected_count = last;
+      figure_profiles = 0;
+      $display("NOTE case %s cut before symbol strobe %0d at cycle %0d: %0d sweeps, %0d expected beats",
+               name, cut_strobes + 1, end_cycle, sweeps, beats);
+    end
     $display("NOTE case %s: %0d stimulus records, %0d expected records, end at cycle %0d",
              name, stimulus_count, expected_count, end_cycle);
   endtask
@@ -796,7 +838,7 @@ module doppler_column_tb;
                          expected[expected_next[copy]][55:48], expected[expected_next[copy]][47:0]));
       end
       // a cut may leave the beats of a stalled block behind
-      if (beats_left[copy] > 0 && cut_cycle < 0)
+      if (beats_left[copy] > 0 && cut_strobes < 0)
         fail($sformatf("u_carrier_%0d: %0d input beats were never accepted", copy, beats_left[copy]));
     end
     if (apb_left > 0)
@@ -1533,16 +1575,19 @@ module doppler_column_tb;
     int watchdog_cycles;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("copies=%h", playing));
-    if ($value$plusargs("until=%d", cut_cycle) && !$value$plusargs("beats=%d", cut_beats)) begin
-      $display("BENCH FAIL: +until needs +beats");
-      $finish;
-    end
+    void'($value$plusargs("strobes=%d", cut_strobes));
     if (!$value$plusargs("period_ns=%f", clk_ns))
       clk_ns = 0.941;
-    // odd copies in test mode, so that one run takes both reset paths
+
+    // A one-copy run plays copy seed mod 8. Every run in the run list takes
+    // its position there as its seed, so that no copy is picked by hand.
+    if ($test$plusargs("one_copy"))
+      playing = COPIES'(1) << (seed & (COPIES - 1));
+
+    // odd copies in test mode, so that one run takes both reset paths, or
+    // the lone copy of a one-copy run
     if ($test$plusargs("test_mode"))
-      test_mode = 8'hAA;
+      test_mode = (playing == ALL_COPIES) ? 8'hAA : playing;
     // Random m_axis_tready on every copy. Sweeps are thousands of cycles
     // apart in the cases that take it, so no sweep overruns.
     if ($test$plusargs("stall"))
