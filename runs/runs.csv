@@ -9,3 +9,4 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
 008-frozen-outline,sign-off (partition PASS; column flat),38.0,0,6.1,0,0,11905
 009-column-signoff,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
 010-column-bench,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
+011-column-reference,column whole sign-off (flat timing),21.6,0,6.1,,0,194063

@@ -14,16 +14,16 @@ doppler,setup_slack_ns,0.037999
 doppler,synth_cells,48298
 doppler,timed_endpoints,31608
 doppler,wire_length_um,293979
-doppler_column,cell_area_um2,201.131
+doppler_column,cell_area_um2,270.051
 doppler_column,core_area_um2,194063
 doppler_column,die_area_um2,194063
 doppler_column,excepted_endpoints,64
 doppler_column,exceptions,6
-doppler_column,hold_slack_ns,-0.345376
+doppler_column,hold_slack_ns,0.015731
 doppler_column,max_delays_ns,0.941
 doppler_column,period_ns,0.941
-doppler_column,power_mw,425.098
-doppler_column,setup_slack_ns,-0.294778
+doppler_column,power_mw,425.118
+doppler_column,setup_slack_ns,0.031611
 doppler_column,synth_cells,0
 doppler_column,timed_endpoints,4112
-doppler_column,wire_length_um,56270
+doppler_column,wire_length_um,56386.3

@@ -1,0 +1,385 @@
+Doppler estimator column: integration notes
+===========================================
+
+``doppler_column`` contains eight copies of the hardened ``doppler`` partition,
+abutted from ``u_carrier_0`` at the south to ``u_carrier_7`` at the north. Each
+copy serves one cell carrier. The column has no registers of its own. It adds
+a buffer at every port, one clock spine for ``clk`` and one for ``pclk``,
+repeaters on the shared APB bus and resets, and the power grid in its
+channels. The behaviour at the ports is given in "Doppler estimator macro:
+interface", and the layout of the column in "Column layout".
+
+Hand-off
+--------
+
+``make handoff`` builds the partition's views into ``build/doppler/handoff``.
+None of them is committed, so they are rebuilt from a checkout. The column is
+assembled from the same views by the column's flow (``make column``), which
+writes its GDS, DEF, netlist and parasitics into
+``build/doppler_column/finish``. The column has no Liberty view or abstract of
+its own. The tool behind each step is named in ``tools/README.rst``.
+
+===========================  ===============================================================
+View                         Built from
+===========================  ===============================================================
+GDS                          the routed DEF, merged with the kit's cell GDS in KLayout with
+                             cells kept as instances (the SRAM cells are empty, because the
+                             kit has no layout for them)
+LEF abstract                 the routed database, with every layer in use blocked over the
+                             whole block and the supply pins on M9
+Verilog netlist              the final routed netlist, without fill and taps
+Liberty at SS, TT and FF     the routed netlist and parasitics, one corner per session,
+                             under the functional constraints with ``scan_en`` and
+                             ``test_mode`` left free
+SPEF at SS, TT and FF        the routed database, extracted once for each corner
+SDC, ``func`` and ``shift``  ``constraints/doppler_func.sdc`` and ``doppler_shift.sdc``,
+                             read on the routed netlist with all three corners and the
+                             clock tree built, and written out with plain numbers
+Pin order                    ``constraints/doppler_pins.csv``, checked against the pins of
+                             the routed DEF
+Check reports                the views against flat timing, and the written SDC timed
+                             against the source constraints
+Mean clock arrival           the Liberty session of each corner, for ``clk`` and ``pclk``
+Manifest                     a SHA-256 checksum of every file above
+===========================  ===============================================================
+
+Some points about the views:
+
+* The kit has one set of extraction rules, so the three SPEF files carry the
+  same parasitics and the corners differ in their cell libraries only.
+* In the written SDC the mean clock arrival is resolved to the clock pin of
+  the one register whose arrival lies nearest the mean at every corner. The
+  file then reads with the netlist alone.
+* The Liberty arcs count from the partition's clock pin, so they include its
+  own clock latency. The SDC bounds ``rst_n`` and ``presetn`` by one ``clk``
+  period with ``-ignore_clock_latency``, which an arc cannot express. A top
+  that bounds its resets the same way through the views reads them better
+  than flat timing by the latency to the reset flops (114 ps for ``rst_n`` and
+  54 ps for ``presetn`` at SS, run 006). The slack is over 700 ps either way.
+
+The kit's SRAM views are typical-only, so these figures are estimates:
+
+* SRAM timing. Every corner reads the typical view with a 10% derate in place
+  of the 5% OCV. The partition's setup and hold slack (run 008) and the
+  Liberty arcs rest on it wherever a path crosses an SRAM.
+* SRAM power. The SRAMs take the power tables of the same typical views. The
+  power of 53.1 mW per instance (run 008) and 425 mW for the column (run
+  010) rest on these figures, and so do both levels' drop figures, because
+  the column takes each instance at 53.1 mW.
+
+Outline and pins
+----------------
+
+=================================  ===============================================
+Item                               Value
+=================================  ===============================================
+Partition outline                  189.648 x 116.64 um (22,121 um2, 1.63:1)
+Grid                               0.432 um across (eight sites, nine M5 tracks),
+                                   2.16 um up (eight rows, 45 M4 tracks)
+Instance pitch                     116.64 um, no gap, all R0
+Instance origins                   (8.208, 4.32 + 116.64 i) um for ``u_carrier_i``
+West and east channels             8.208 um (19 grid steps)
+South and north channels           4.32 um (16 rows)
+Column outline                     206.064 x 941.76 um (194,063 um2)
+=================================  ===============================================
+
+The column's outline is a whole number of grid steps (477 across, 436 up), so
+it can be placed on the same grid as the partition. Between neighbours the
+``slot_out`` pins of one instance meet the ``slot_in`` pins of the next at the
+boundary, and rows, tracks and straps run on across it.
+
+A port that serves one instance lies on the die edge straight across from the
+instance pin, on the same layer, with its buffer halfway between. The shared
+ports are on the west edge near mid-height. ``clk``, ``pclk``, ``rst_n`` and
+``presetn`` sit at the mean height of their instance pins (``clk`` at
+470.892 um), and the shared APB inputs follow below them at a 0.384 um pitch.
+
+==========================================================  =========  ===========  ======================
+Port                                                        Width      Edge, layer  Copy i uses
+==========================================================  =========  ===========  ======================
+``clk``, ``pclk``, ``rst_n``, ``presetn``                   1 each     west, M4     shared
+``apb_paddr``, ``apb_pwdata``                               12, 32     west, M4     shared
+``apb_penable``, ``apb_pwrite``                             1 each     west, M4     shared
+``apb_psel``, ``apb_pready``, ``apb_pslverr``               8 each     west, M4     bit i
+``apb_prdata``                                              256        west, M4     word i (32 bits)
+``s_axis_tdata``, ``s_axis_tuser``                          512, 64    west, M4     word i (64, 8 bits)
+``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``      8 each     west, M4     bit i
+``scan_en``, ``test_mode``                                  8 each     west, M4     bit i
+``scan_in``, ``scan_out``                                   64 each    west, M4     bit 8i + c for chain c
+``m_axis_tdata``, ``m_axis_tuser``                          384, 64    east, M4     word i (48, 8 bits)
+``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``      8 each     east, M4     bit i
+``slot_in``                                                 24         south, M5    ``u_carrier_0``
+``slot_out``                                                24         north, M5    ``u_carrier_7``
+``VDD``, ``VSS``                                            \-         M9 straps    shared
+==========================================================  =========  ===========  ======================
+
+The pin-order file ``constraints/doppler_pins.csv`` is the single source of
+the partition's pin order and offsets. Each line gives a side, a layer, a bus
+or pin, the offset of its first pin along the edge and the step between
+pins. The column takes its own pin positions from the instance pins, so the
+file fixes both levels.
+
+Layers:
+
+* Inside the partition signals route on M2 to M7, and its clock tree on M5 to
+  M7. The supply pins are on M9.
+* In the column's channels signals route on M2 to M6, and the two spines on
+  M6 and M7, so no signal shares a spine's layer.
+* The instances block every layer up to M8. Over the whole column M9 carries
+  the supply straps.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``pclk`` (4,000 ps) are asynchronous to each other, so
+they need no balance between them. Each runs from its port buffer through a
+binary tree of nine ``BUFx12f`` buffers in the west channel to the eight
+instance clock pins, and on through the partition's own tree to its
+registers. Inside the partition the insertion delay is at most 250 ps and the
+skew 26 ps at SS (run 008, limits 350 and 80 ps).
+
+The spine figures below come from the finish stage of the column's flow on
+the current column layout, midway between early and late arrival. The
+partition's mean arrival at its registers, from its clock pin, is that of the
+views of run 008, whose layout has not changed since. The last column adds
+the mean of the eight spine arrivals to the partition's mean.
+
+=======  ======  ============================  =================  =========================  =======================
+Clock    Corner  Spine to instance pins (ps)   Spine skew (ps)    Partition mean (ps)        Column pin to registers
+=======  ======  ============================  =================  =========================  =======================
+clk      SS      181.6 to 184.1                2.5                186.75                     182.6 + 186.75 = 369 ps
+clk      TT      142.2 to 144.5                2.3                139.78                     143.2 + 139.78 = 283 ps
+clk      FF      120.6 to 122.7                2.1                113.62                     121.5 + 113.62 = 235 ps
+pclk     SS      173.6 to 176.5                3.0                55.49                      175.0 + 55.49 = 230 ps
+pclk     TT      136.2 to 138.9                2.7                43.62                      137.5 + 43.62 = 181 ps
+pclk     FF      115.5 to 118.0                2.5                36.70                      116.7 + 36.70 = 153 ps
+=======  ======  ============================  =================  =========================  =======================
+
+The spread between instances stays within the specification's 10 ps at every
+corner.
+
+The column's port budgets count from the mean clock arrival at the registers
+of all eight instances, not from its clock pin. The chip's tree must
+therefore reach the column's ``clk`` pin earlier than the neighbours'
+registers by the column's latency in the last column above, so that the mean
+arrival at the instances' registers lines up with the neighbours' registers.
+The same holds for ``pclk``, where the APB budgets leave far more room.
+
+* In clock tree synthesis the column's ``clk`` and ``pclk`` pins are best
+  treated as sinks that carry these insertion delays.
+* The latency changes from 369 ps at SS to 235 ps at FF, and the chip's own
+  tree will not scale by the same ratio. The balance is set at one corner, and
+  what is left at the others comes out of the port budgets below.
+* The column's constraints hold the reference. They take the instance clock
+  pin nearest the mean of all eight and add the partition's own arrival from
+  its clock pin to every budget.
+
+The sign-off command reads these budgets against the instance clock pins, not
+against the registers, and this stays open as a row of the tool
+("Ilmenau-PDE: Doppler estimator macro", section "Open items and known
+weaknesses"). The project's flat timing (``make flat-timing``) times the
+same budgets against the mean arrival at all registers of all instances, and
+passes with +35.0 ps of setup at SS and +6.1 ps of hold at FF (run 008).
+
+Port budgets
+------------
+
+The I/O delays of the specification ("Doppler estimator macro:
+specification", section "Timing budget") hold at the column's edge, in
+``constraints/doppler_column_func.sdc`` and ``doppler_column_shift.sdc``. The
+partition's own constraints (``constraints/doppler_func.sdc`` and
+``doppler_shift.sdc``) keep a share of them for the column. Hold budgets are
+zero at both levels, counted from the same mean arrival.
+
+==================================  ======  =====================  =====================  =================
+Interface                           Clock   At the column (ps)     At the partition (ps)  Kept (ps)
+==================================  ======  =====================  =====================  =================
+``s_axis_*``                        clk     423                    493                    70
+``m_axis_*``                        clk     612                    682                    70
+``slot_in``, ``slot_out`` (ends)    clk     330                    621                    see below
+``apb_*``                           pclk    2000                   2000                   0
+scan chains 0 to 6, ``func``        clk     440                    470                    30
+scan chain 7, ``func``              pclk    2000                   2000                   0
+scan chains, ``shift`` (100 MHz)    both    4970                   5000                   30
+==================================  ======  =====================  =====================  =================
+
+The 70 ps kept on each stream budget is made of two parts:
+
+* 30 ps for the column's port buffer and channel.
+* 40 ps of OCV on clock paths. Flat timing at the column measures from the
+  mean arrival, which is that of a register in one instance, so a stream path
+  into another instance shares only the ``clk`` port buffer with it, and OCV
+  counts on about 380 ps of tree on each side. Run 008 missed by 8.6 ps on
+  ``m_axis_tready`` with the earlier 30 ps, and closed with 70 ps.
+
+The slot bus is chained through the instances. Only ``slot_in`` of
+``u_carrier_0`` and ``slot_out`` of ``u_carrier_7`` are column ports. Between
+neighbours the bus is timed inside the column, from the ``slot_out`` register
+of one instance to the ``slot_in`` register of the next, by flat timing. The
+partition keeps each half of that path (pin to register, register to pin)
+within 320 ps, which is the specification's 330 ps less 10 ps of skew
+between instances, so 621 ps lie outside it. Every instance registers the
+bus once, so copy i acts on a strobe i cycles after ``u_carrier_0`` does, and
+the column's ``slot_out`` is ``slot_in`` eight ``clk`` cycles later. The
+column's bench gives copy i its beats and ``m_axis_tready`` i cycles late to
+match.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are shared by all copies and repeated in the west
+channel. At the column each is bounded by one ``clk`` period (941 ps) from
+the pin, without clock latency and with no hold check. Inside every instance
+each reset passes through a two-flop synchronizer in its own domain, which
+asserts asynchronously and releases on the second clock edge, and a copy is
+carried into the other domain through two plain flops.
+
+=============  =========  ==========================================  ===================================================
+Reset          Domain     Effect                                      Release
+=============  =========  ==========================================  ===================================================
+``rst_n``      clk        data path, registers and handshake          ``s_axis_tready`` rises within 6 ``clk`` cycles, the
+                          cleared, the bridge answers with an error   ``pclk`` copy releases on the second or third edge
+``presetn``    pclk       bridge and handshake cleared, data path     the bridge accepts an access from the first ``pclk``
+                          and registers keep running                  cycle after its synchronizer releases
+=============  =========  ==========================================  ===================================================
+
+* Each reset must be held low for at least 8 ``pclk`` cycles (32 ns, 34
+  ``clk`` cycles). Both clocks must run while it is held, because its copy in
+  the other domain and the clearing of the handshake count cycles of both.
+* The specification sets no order between the two resets, and either can be
+  asserted alone. An APB access that starts while the ``pclk`` copy of
+  ``rst_n`` is still asserted (up to 3 ``pclk`` cycles after ``rst_n`` rises)
+  ends with ``apb_pslverr``.
+* In ``test_mode`` the synchronizers are bypassed and every flop takes its
+  reset from the pins, which the tester must hold while the chains shift.
+
+Scan, test and clock gating
+---------------------------
+
+Every flop except the reset synchronizers is a scan flop. The chains are
+stitched by location, and both ends of each chain lie near the west pins.
+
+=========================  =============================================================
+Item                       Value
+=========================  =============================================================
+Chains per instance        8, chains 0 to 6 on ``clk`` and chain 7 on ``pclk``
+Column ports               ``scan_in[8i + c]`` and ``scan_out[8i + c]`` for chain c of
+                           ``u_carrier_i``, ``scan_en[i]`` and ``test_mode[i]``
+Shift                      both clocks at 100 MHz, ``scan_en`` and ``test_mode`` high
+Functional operation       ``scan_en`` and ``test_mode`` low, ``scan_out`` then held at 0
+=========================  =============================================================
+
+Only the functional and shift modes are constrained. In shift mode the
+neighbours keep their functional budgets on the other ports.
+
+Each instance has three clock gates (``u_gate_lanes``, ``u_gate_post`` and
+``u_gate_rotator``) on the kit's ICG cell, which stop the lanes, the
+post-processing units and the rotation generator while they are idle. They
+are driven from the first levels of the partition's tree, about 170 ps ahead
+of the last register, and their branches are balanced with the rest. Their
+test enable is ``scan_en``, so they are open during shift. The chip needs to
+do nothing else for them.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on M9. In the partition they are
+1.6 um straps at a 12.96 um pitch over the full height. The column draws an
+M9 strap on every instance strap over the full height of the die, and one
+pair in each side channel, and every M9 strap that spans the die is one of
+its supply pins. Below M9 the column's grid lives in the channels, because
+the instances block every layer up to M8.
+
+The specification allows 1% of static drop per rail inside the partition and
+2% at the column, which add up to the 3% of the chip. The column's analysis
+sees each instance as its pins, with its current spread evenly over them.
+
+===============================================  ======  ======  ======  ==========================================
+Level and analysis                               Limit   VDD     VSS     Source
+===============================================  ======  ======  ======  ==========================================
+Partition, its own sign-off                      1%      0.55%   0.57%   run 008
+Column, its flow's finish stage with the bumps   2%      0.55%   0.30%   current column layout, no run yet
+Column, the sign-off command's drop check        2%      0.39%   0.20%   run 010
+===============================================  ======  ======  ======  ==========================================
+
+=====================================  ===========  ==============
+Power at the workload (TT)             Figure       Run
+=====================================  ===========  ==============
+One instance                           53.1 mW      008
+Column of eight                        425 mW       010
+=====================================  ===========  ==============
+
+The straps over the instances meet no other wire of their net between the
+end channels, so each of them needs a feed of its own over the instances. The
+kit ends at M9, so the chip feeds these straps from a layer above them. The
+column's sign-off configuration stands in for that feed with a bump on every
+full-height M9 strap in three rows to each instance (816 bumps), which is far
+denser than any bump pitch. The feed that the chip must provide is derived in
+"Column layout", section "Supply feed", and comes to:
+
+* a feed point on every full-height M9 strap of each net, 1.6 um wide like the
+  strap, in two rows to each instance at 29.16 and 87.48 um above its south
+  edge, so that the points on a strap are 58.32 um apart over the whole column;
+* over the instances, ``VDD`` at x = 13.408 + 12.96 k and ``VSS`` at
+  x = 10.208 + 12.96 k um (k = 0 to 14, column coordinates), and in the side
+  channels ``VDD`` at 5.2 um and ``VSS`` at 2.0, 199.856 and 204.608 um;
+* 544 points for the column (256 ``VDD``, 288 ``VSS``), about 2.5 mA at each
+  point on an instance strap and 607 mA on each net.
+
+The derivation takes each instance at 53.1 mW and 0.7 V, which is 75.9 mA on
+each net, or 5.06 mA on each of its 15 straps of a net. An M9 strap of 1.6 um
+has 0.222 ohm/um, and the load along it is nearly even, so between feed
+points p apart the drop peaks midway at I r p^2 / (8 L), with L the instance
+height. One row to each instance (p = L) gives 16.4 mV (2.3%), over the
+column's 14 mV. The budget allows p up to 108 um (97 um under the flow's
+analysis at SS), and the instances repeat every 116.64 um, so two rows are
+needed. They give a quarter of the drop, 4.1 mV (0.59%).
+
+The column's flow checks the rows with its own drop analysis at SS
+(``make column-feed-rows``) on a copy of the current finished layout, which
+no numbered run records yet:
+
+=================  ======  =====================  =====================
+Feed               Points  Worst, VDD and VSS     At the instances
+=================  ======  =====================  =====================
+One row            272     2.82%, 2.81%           2.82%, 2.81%
+Two rows           544     0.90%, 0.68%           0.69%, 0.68%
+Bump array         816     0.55%, 0.30%           0.30%, 0.30%
+=================  ======  =====================  =====================
+
+Because the specification divides the chip's 3% between the partition and
+the column alone, the feed points count as ideal sources, and any drop in the
+chip's distribution above M9 must be budgeted by the chip. The kit has no
+current density rules, so the current at each point is not checked against a
+limit. The sign-off command's drop check read the two rows at 2.62% on both
+nets in run 011, against 2%, and the cause is not found. Until sign-off passes
+with two rows, the chip must provide the three rows of the sign-off
+configuration.
+
+Open and estimated
+------------------
+
+* The sign-off command times the column's port budgets against the instance
+  clock pins, and the column stays open on that row of the tool. Flat timing
+  agrees within 17 ps (run 011).
+* The spine arrivals and the column's own drop figures above come from the
+  layout of run 011. The hand-off folder is not recorded in a run, and
+  ``make handoff`` is not yet part of the committed flow.
+* SRAM timing rests on typical-only views with a 10% derate, and SRAM power
+  on the same views, so slack through the SRAMs, power
+  and drop are estimates.
+* The column's sign-off configuration keeps the dense array of three rows.
+  The two rows of the estimate pass the flow's drop analysis (0.90% and
+  0.68%) but not the sign-off command's (2.62%, run 011), and the current at
+  each point is not checked against a limit.
+* The crossing of ``presetn`` into the APB bridge is listed with its reason
+  and is not verified by the sign-off command. The bridge's flops see the
+  reset's asynchronous assertion, while the APB master is held in reset by
+  the same pin.
+* The DRC deck runs on a sample of windows (399 of the column's 1,995 in run
+  010), and the SRAMs have no layout, so neither DRC nor LVS sees inside
+  them.
+* 425 of 23,411 compare points of the RTL equivalence check rest on random
+  cycles, not on a proof.
+* The column's bench does not play the ``backpressure`` and ``fullscale``
+  cases, which the partition's bench plays.
