@@ -17,6 +17,12 @@ proc column_reference {clock} {
         return [list $edge 0.0 0.0]
     }
 
+    # Before the spines are built (early runs on the synthesis netlist) the clock reaches
+    # the instances unbuffered and their trees are not in view, so there is nothing to add.
+    if {![llength [get_cells -quiet spine_${clock}_*]]} {
+        return [list $edge 0.0 0.0]
+    }
+
     # INSTANCE PINS
     set times {}
     foreach pin [get_pins u_carrier_*/$clock] {
