@@ -115,6 +115,7 @@ picture: $(BUILD)/place/doppler.odb
 include ci.mk
 include flow/simchecks.mk
 include flow/backend.mk
+include flow/handoff.mk
 include flow/column.mk
 include flow/column_feed.mk
 include flow/signoff.mk

@@ -363,8 +363,7 @@ Open and estimated
   clock pins, and the column stays open on that row of the tool. Flat timing
   agrees within 17 ps (run 011).
 * The spine arrivals and the column's own drop figures above come from the
-  layout of run 011. The hand-off folder is not recorded in a run, and
-  ``make handoff`` is not yet part of the committed flow.
+  layout of run 011. The hand-off folder is not recorded in a run.
 * SRAM timing rests on typical-only views with a 10% derate, and SRAM power
   on the same views, so slack through the SRAMs, power
   and drop are estimates.

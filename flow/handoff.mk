@@ -1,0 +1,99 @@
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_COPIES = doppler.gds doppler.lef doppler.v $(foreach corner,$(HANDOFF_CORNERS),doppler_$(corner).lib doppler_$(corner)_clock.tcl)
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/doppler_$(corner).spef)
+HANDOFF_SDC = $(HANDOFF)/doppler_func.sdc $(HANDOFF)/doppler_shift.sdc
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES) doppler_pins.csv check_views.rpt sdc_readback.rpt) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+
+.PHONY: handoff handoff-cases
+
+handoff: finish gds views $(HANDOFF)/manifest.json
+	@python3 scripts/handoff_manifest.py verify $(HANDOFF) $(BUILD)
+
+# COPIES
+$(HANDOFF)/doppler.gds: $(FINAL)/doppler.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/doppler.v: $(FINAL)/doppler.odb
+	@mkdir -p $(@D)
+	cp $(FINAL)/doppler.v $@
+
+$(HANDOFF)/doppler.lef: $(BUILD)/views/doppler.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/doppler_%.lib: $(BUILD)/views/doppler_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The clock arrival comes out of the view's session, after the view itself.
+$(HANDOFF)/doppler_%_clock.tcl: $(BUILD)/views/doppler_%.lib
+	@mkdir -p $(@D)
+	@test $(BUILD)/views/doppler_$*_clock.tcl -nt $< || { echo "FAIL no clock arrival written with $<"; exit 1; }
+	cp $(BUILD)/views/doppler_$*_clock.tcl $@
+
+# PARASITICS
+# The thread count is set for this session alone, since the synthesis stamp holds THREADS.
+$(HANDOFF_SPEF): private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_SPEF) &: $(FINAL)/doppler.odb scripts/handoff_spef.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(STAGE_ENV) DATABASE=$(FINAL)/doppler.odb RESULTS=$(HANDOFF) $(PINNED) $(PNR_RUN) scripts/handoff_spef.tcl \
+		> $(HANDOFF_WORK)/spef.log 2>&1 || { rm -f $(HANDOFF_SPEF); tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+
+# CONSTRAINTS
+$(HANDOFF)/doppler_%.sdc: constraints/doppler_%.sdc $(HANDOFF)/doppler.v $(HANDOFF_SPEF) scripts/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	CORNERS="$(HANDOFF_CORNERS)" KIND=source SDC=$< NETLIST=$(HANDOFF)/doppler.v SPEF_DIR=$(HANDOFF) OUT=$@ \
+		$(PINNED) sta -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+		|| { rm -f $@; tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# Each report is kept only when its check passes.
+SDC_CHECK = $(PINNED) python3 scripts/handoff_sdc_check.py
+$(HANDOFF)/sdc_readback.rpt: $(HANDOFF_SDC) scripts/handoff_sdc_check.py scripts/handoff_sdc.tcl
+	$(SDC_CHECK) $(HANDOFF_WORK)/readback $(HANDOFF)/doppler.v $(HANDOFF) $(HANDOFF) | tee $(HANDOFF_WORK)/sdc_readback.rpt
+	mv $(HANDOFF_WORK)/sdc_readback.rpt $@
+
+$(HANDOFF)/check_views.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/doppler_$(corner).lib) $(VIEW_SDC) \
+		$(FINAL)/doppler.odb scripts/check_views.py scripts/port_slack.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(OWN_CHECKS) views | tee $(HANDOFF_WORK)/check_views.rpt
+	mv $(HANDOFF_WORK)/check_views.rpt $@
+
+# PIN ORDER
+$(HANDOFF)/doppler_pins.csv: $(PINS) $(FINAL)/doppler.odb scripts/handoff_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_pins.py $(PINS) $(FINAL)/doppler.def $@
+
+# MANIFEST
+$(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF)
+
+# BAD INPUTS
+# Each check must fail on a damaged copy: the manifest on a changed and on a missing file, the
+# read-back on a clock period 10 ps short, and the pin check on a pin file with clk 0.48 um off.
+CASES = $(HANDOFF_WORK)/cases
+
+handoff-cases: $(HANDOFF)/manifest.json
+	@rm -rf $(CASES) && mkdir -p $(CASES)/changed $(CASES)/missing
+	@for file in $(HANDOFF)/*; do ln -s $(abspath $$file) $(CASES)/changed/; ln -s $(abspath $$file) $(CASES)/missing/; done
+	@rm $(CASES)/changed/doppler_pins.csv && sed '2s/17.292/17.676/' $(HANDOFF)/doppler_pins.csv > $(CASES)/changed/doppler_pins.csv
+	@rm $(CASES)/missing/doppler_tt.spef
+	@status=0; \
+	expect() { if grep -q -- "$$2" $$1; then echo "caught $$1: $$(grep -m1 -- "$$2" $$1)"; else echo "FAIL $$1: no line '$$2'"; status=1; fi; }; \
+	if python3 scripts/handoff_manifest.py verify $(CASES)/changed > $(CASES)/changed.log; then \
+		echo "FAIL changed pin file: the manifest check passed"; status=1; \
+	else expect $(CASES)/changed.log 'FAIL manifest: doppler_pins.csv: sha256'; fi; \
+	if python3 scripts/handoff_manifest.py verify $(CASES)/missing > $(CASES)/missing.log; then \
+		echo "FAIL missing SPEF: the manifest check passed"; status=1; \
+	else expect $(CASES)/missing.log 'FAIL manifest: doppler_tt.spef: missing'; fi; \
+	sed 's/-period 941.000/-period 931.000/' $(HANDOFF)/doppler_func.sdc > $(CASES)/short_period.sdc; \
+	if $(SDC_CHECK) $(CASES)/readback $(HANDOFF)/doppler.v $(HANDOFF) $(HANDOFF) func=$(CASES)/short_period.sdc > $(CASES)/short_period.log; then \
+		echo "FAIL short period: the read-back passed"; status=1; \
+	else expect $(CASES)/short_period.log 'FAIL sdc func: worst setup at SS'; fi; \
+	sed 's/^west,M4,clk,58.332/west,M4,clk,58.812/' $(PINS) > $(CASES)/moved_clk.csv; \
+	python3 scripts/handoff_pins.py $(CASES)/moved_clk.csv $(FINAL)/doppler.def $(CASES)/moved_clk_out.csv > $(CASES)/moved_clk.log || status=1; \
+	expect $(CASES)/moved_clk.log 'NOTE pins: 1 port differs'; \
+	exit $$status
