@@ -37,7 +37,7 @@ $(HANDOFF)/doppler_%_clock.tcl: $(BUILD)/views/doppler_%.lib
 
 # PARASITICS
 # The thread count is set for this session alone, since the synthesis stamp holds THREADS.
-$(HANDOFF_SPEF): private THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_SPEF): private THREADS := $(HANDOFF_THREADS)
 $(HANDOFF_SPEF) &: $(FINAL)/doppler.odb scripts/handoff_spef.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(STAGE_ENV) DATABASE=$(FINAL)/doppler.odb RESULTS=$(HANDOFF) $(PINNED) $(PNR_RUN) scripts/handoff_spef.tcl \
