@@ -298,8 +298,8 @@ sees each instance as its pins, with its current spread evenly over them.
 Level and analysis                               Limit   VDD     VSS     Source
 ===============================================  ======  ======  ======  ==========================================
 Partition, its own sign-off                      1%      0.55%   0.57%   run 008
-Column, its flow's finish stage with the bumps   2%      0.55%   0.30%   current column layout, no run yet
-Column, the sign-off command's drop check        2%      0.39%   0.20%   run 010
+Column, its flow's analysis with three rows      2%      0.64%   0.30%   run 012
+Column, the sign-off command's drop check        2%      0.42%   0.20%   run 012
 ===============================================  ======  ======  ======  ==========================================
 
 =====================================  ===========  ==============
@@ -314,47 +314,51 @@ end channels, so each of them needs a feed of its own over the instances. The
 kit ends at M9, so the chip feeds these straps from a layer above them. The
 column's sign-off configuration stands in for that feed with a bump on every
 full-height M9 strap in three rows to each instance (816 bumps), which is far
-denser than any bump pitch. The feed that the chip must provide is derived in
-"Column layout", section "Supply feed", and comes to:
+denser than any bump pitch. That is also the feed that the chip must provide:
 
 * a feed point on every full-height M9 strap of each net, 1.6 um wide like the
-  strap, in two rows to each instance at 29.16 and 87.48 um above its south
-  edge, so that the points on a strap are 58.32 um apart over the whole column;
+  strap, in three rows to each instance at 19.44, 58.32 and 97.2 um above its
+  south edge, so that the points on a strap are 38.88 um apart over the whole
+  column;
 * over the instances, ``VDD`` at x = 13.408 + 12.96 k and ``VSS`` at
   x = 10.208 + 12.96 k um (k = 0 to 14, column coordinates), and in the side
   channels ``VDD`` at 5.2 um and ``VSS`` at 2.0, 199.856 and 204.608 um;
-* 544 points for the column (256 ``VDD``, 288 ``VSS``), about 2.5 mA at each
+* 816 points for the column (384 ``VDD``, 432 ``VSS``), about 1.7 mA at each
   point on an instance strap and 607 mA on each net.
 
-The derivation takes each instance at 53.1 mW and 0.7 V, which is 75.9 mA on
-each net, or 5.06 mA on each of its 15 straps of a net. An M9 strap of 1.6 um
-has 0.222 ohm/um, and the load along it is nearly even, so between feed
-points p apart the drop peaks midway at I r p^2 / (8 L), with L the instance
-height. One row to each instance (p = L) gives 16.4 mV (2.3%), over the
-column's 14 mV. The budget allows p up to 108 um (97 um under the flow's
-analysis at SS), and the instances repeat every 116.64 um, so two rows are
-needed. They give a quarter of the drop, 4.1 mV (0.59%).
+"Column layout", section "Supply feed", derives the feed. It takes each
+instance at 53.1 mW and 0.7 V, which is 75.9 mA on each net, or 5.06 mA on
+each of its 15 straps of a net. An M9 strap of 1.6 um has 0.222 ohm/um, and
+the load along it is nearly even, so between feed points p apart the drop
+peaks midway at I r p^2 / (8 L), with L the instance height. One row to each
+instance (p = L) gives 16.4 mV (2.3%), over the column's 14 mV, and two rows
+a quarter of that. Two rows pass the flow's drop analysis but fail the
+sign-off command's, whose solver draws each instance's current at the middle
+of each of its pin's straps, so the chip must provide three rows, on which
+both pass.
 
 The column's flow checks the rows with its own drop analysis at SS
-(``make column-feed-rows``) on a copy of the current finished layout, which
-no numbered run records yet:
+(``make column-feed-rows``), with each instance's current spread along its
+straps:
 
 =================  ======  =====================  =====================
 Feed               Points  Worst, VDD and VSS     At the instances
 =================  ======  =====================  =====================
 One row            272     2.82%, 2.81%           2.82%, 2.81%
 Two rows           544     0.90%, 0.68%           0.69%, 0.68%
-Bump array         816     0.55%, 0.30%           0.30%, 0.30%
+Three rows         816     0.64%, 0.30%           0.30%, 0.30%
 =================  ======  =====================  =====================
+
+The sign-off command's drop check read two rows at 2.62% on both nets and
+three rows at 0.42% and 0.20% (run 012). With three rows a feed point lies
+where its solver loads each strap, so its figure speaks for the channels, and
+the flow's for the straps over the instances.
 
 Because the specification divides the chip's 3% between the partition and
 the column alone, the feed points count as ideal sources, and any drop in the
 chip's distribution above M9 must be budgeted by the chip. The kit has no
 current density rules, so the current at each point is not checked against a
-limit. The sign-off command's drop check read the two rows at 2.62% on both
-nets in run 011, against 2%, and the cause is not found. Until sign-off passes
-with two rows, the chip must provide the three rows of the sign-off
-configuration.
+limit.
 
 Open and estimated
 ------------------
@@ -367,10 +371,11 @@ Open and estimated
 * SRAM timing rests on typical-only views with a 10% derate, and SRAM power
   on the same views, so slack through the SRAMs, power
   and drop are estimates.
-* The column's sign-off configuration keeps the dense array of three rows.
-  The two rows of the estimate pass the flow's drop analysis (0.90% and
-  0.68%) but not the sign-off command's (2.62%, run 011), and the current at
-  each point is not checked against a limit.
+* The chip's feed is three rows to each instance. The sign-off command's
+  drop check loads each instance at the middle of each strap, where one of
+  the three rows lies, so its figure does not cover the straps over the
+  instances, and the flow's analysis stands in for them (0.64% and 0.30%).
+  The current at each point is not checked against a limit.
 * The crossing of ``presetn`` into the APB bridge is listed with its reason
   and is not verified by the sign-off command. The bridge's flops see the
   reset's asynchronous assertion, while the APB master is held in reset by
