@@ -83,8 +83,7 @@ column-pdn: $(COLUMN_BUILD)/pdn/doppler_column.odb
 
 # The bump array of the sign-off configuration is written from the grid by hand, after the
 # partition's outline or straps change, and committed with it.
-# Three rows of bumps to each instance: sign-off read 2.62% with the two rows that the column
-# notes derive (run 011).
+# Three rows of bumps to each instance: sign-off read 2.62% with two (run 012).
 BUMP_ROWS = 3
 
 column-bump-array: $(COLUMN_BUILD)/pdn/doppler_column.odb
@@ -192,7 +191,8 @@ flat-timing: $(COLUMN_BUILD)/finish/doppler_column.odb
 	done; \
 	exit $$status
 
-# The same run with the clk period cut to 700 ps must fail on setup.
+# The same run must fail on setup with the clk period cut to 700 ps, and on the west stream's
+# inputs with their budget raised from 423 to 500 ps.
 flat-timing-fails: $(COLUMN_BUILD)/finish/doppler_column.odb
 	@ls $(PARTITION_FINAL) > /dev/null
 	@mkdir -p $(FLAT_REPORTS)/cut_period
@@ -205,3 +205,13 @@ flat-timing-fails: $(COLUMN_BUILD)/finish/doppler_column.odb
 	@grep -E '^FAIL func ss all setup' $(FLAT_REPORTS)/cut_period/summary_func.rpt \
 		|| { echo "FAIL flat timing failed, but not on setup: see $(FLAT_REPORTS)/cut_period.log"; exit 1; }
 	@echo "PASS flat timing catches a 700 ps clk"
+	@mkdir -p $(FLAT_REPORTS)/late_stream
+	sed 's/-max \[expr {423 + $$clk_late}\]/-max [expr {500 + $$clk_late}]/' $(COLUMN_SDC) > $(FLAT_REPORTS)/late_stream/func.sdc
+	cp constraints/doppler_column_reference.tcl $(FLAT_REPORTS)/late_stream/
+	@grep -q -- '-max \[expr {500 + $$clk_late}\] \[get_ports {s_axis_tdata' $(FLAT_REPORTS)/late_stream/func.sdc
+	@if $(FLAT_ENV) MODE=func SDC=$(abspath $(FLAT_REPORTS))/late_stream/func.sdc REPORTS=$(FLAT_REPORTS)/late_stream \
+		$(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_REPORTS)/late_stream.log 2>&1; then \
+		echo "FAIL flat timing passed with the west stream arriving 500 ps after the edge"; exit 1; fi
+	@grep -E '^FAIL func ss stream_in setup' $(FLAT_REPORTS)/late_stream/summary_func.rpt \
+		|| { echo "FAIL flat timing failed, but not on the west stream: see $(FLAT_REPORTS)/late_stream.log"; exit 1; }
+	@echo "PASS flat timing catches a west stream budget of 500 ps against 423"
