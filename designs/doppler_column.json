@@ -66,13 +66,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +seed=1 +strobes=4 +stall",
+      "+test=workload +seed=1 +strobes=5 +stall +long_stalls",
       "+test=registers +seed=2",
       "+test=startup +seed=3 +strobes=6 +one_copy",
       "+test=clusters +seed=4 +one_copy",
       "+test=ingest_errors +seed=5 +one_copy",
       "+test=resets +seed=6 +test_mode +one_copy",
-      "+test=low_bits +seed=7 +strobes=2 +stall",
+      "+test=low_bits +seed=7 +strobes=3 +stall",
       "+test=reset_apb +seed=8",
       "+test=column +seed=9"
     ]

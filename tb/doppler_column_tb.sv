@@ -561,6 +561,7 @@ module doppler_column_tb;
           in_sweep[copy] = !beat[56];
           beat_cycle[copy] = cycle;
           stalled_since_beat[copy] = 1'b0;
+          beat_stalled[copy] = 1'b0;
           receive_beat(copy, beat);
         end
         if (slot_history[copy][0] === 1'b1) begin
@@ -608,6 +609,9 @@ module doppler_column_tb;
   int           reads_compared = 0;
   bit           input_gaps = 1'b0;
   bit           output_backpressure = 1'b0;
+  bit           long_stalls = 1'b0;
+  int           stall_left [COPIES];              // cycles of a long stall still to hold
+  bit           beat_stalled [COPIES];            // the beat at the port has had its stall
   int           ready_mode [COPIES];
   int           ready_next_mode = 2;
   int           ready_change_cycle = -1;
@@ -616,6 +620,8 @@ module doppler_column_tb;
     for (int copy = 0; copy < COPIES; copy++) begin
       beats_left[copy] = 0;
       ready_mode[copy] = 2;
+      stall_left[copy] = 0;
+      beat_stalled[copy] = 1'b0;
     end
 
   // A cut run plays the first cut_strobes symbol strobes of its case and
@@ -782,6 +788,13 @@ module doppler_column_tb;
     end
   endtask
 
+  // Sweep beats leave the rotator about 17 cycles apart, so a tready that
+  // is low one cycle in three never holds a beat until the next one comes,
+  // and the skid entry of axis_out stays empty. With long stalls every new
+  // beat at the port first waits 40 to 71 cycles: the next beat fills the
+  // skid entry and the one after waits in the rotator, also at the end of
+  // each sweep. A sweep of ten beats then takes under 800 cycles, short of
+  // the next strobe.
   task automatic drive_ready();
     forever begin
       @(posedge clk);
@@ -792,7 +805,18 @@ module doppler_column_tb;
         case (ready_mode[copy])
           0: m_axis_tready[copy] = 1'b0;
           1: m_axis_tready[copy] = 1'b1;
-          default: m_axis_tready[copy] = output_backpressure ? (below(copy, STREAM_READY, 8) < 5) : 1'b1;
+          default:
+            if (!output_backpressure)
+              m_axis_tready[copy] = 1'b1;
+            else if (stall_left[copy] > 0) begin
+              stall_left[copy]--;
+              m_axis_tready[copy] = 1'b0;
+            end else if (long_stalls && m_axis_tvalid[copy] === 1'b1 && !beat_stalled[copy]) begin
+              beat_stalled[copy] = 1'b1;
+              stall_left[copy] = 39 + below(copy, STREAM_READY, 32);
+              m_axis_tready[copy] = 1'b0;
+            end else
+              m_axis_tready[copy] = below(copy, STREAM_READY, 8) < 5;
         endcase
       end
     end
@@ -1592,6 +1616,10 @@ module doppler_column_tb;
     // apart in the cases that take it, so no sweep overruns.
     if ($test$plusargs("stall"))
       output_backpressure = 1'b1;
+    if ($test$plusargs("long_stalls")) begin
+      output_backpressure = 1'b1;
+      long_stalls = 1'b1;
+    end
     for (int copy = 0; copy < COPIES; copy++)
       for (int stream = 0; stream < STREAMS; stream++)
         random_state[copy][stream] = 32'(seed) * 32'h9E37_79B9 + 32'(stream) * 32'h85EB_CA6B
