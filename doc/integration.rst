@@ -367,7 +367,8 @@ Open and estimated
   clock pins, and the column stays open on that row of the tool. Flat timing
   agrees within 17 ps (run 011).
 * The spine arrivals and the column's own drop figures above come from the
-  layout of run 011. The hand-off folder is not recorded in a run.
+  layout of runs 011 to 013, which did not change between them. The hand-off
+  folder of release 1.0 is recorded in run 013.
 * SRAM timing rests on typical-only views with a 10% derate, and SRAM power
   on the same views, so slack through the SRAMs, power
   and drop are estimates.
@@ -386,4 +387,7 @@ Open and estimated
 * 425 of 23,411 compare points of the RTL equivalence check rest on random
   cycles, not on a proof.
 * The column's bench does not play the ``backpressure`` and ``fullscale``
-  cases, which the partition's bench plays.
+  cases, which the partition's bench plays. Played on one copy, they reached
+  none of the column's surviving mutants, so the workload run stalls the east
+  stream instead, holding each new beat 40 to 71 cycles so that the output's
+  skid entry fills.

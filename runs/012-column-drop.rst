@@ -1,5 +1,5 @@
 012: the column's drop at two and three feed rows
-================================================
+=================================================
 
 Run 011 read 2.62% of drop with the two feed rows that the column notes derive, four times
 the flow's figure at the instances. The worst point of both nets lay at the mid-height of

@@ -10,3 +10,5 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
 009-column-signoff,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
 010-column-bench,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
 011-column-reference,column whole sign-off (flat timing),21.6,0,6.1,,0,194063
+012-column-drop,column drop study (drop check alone),,,,,,194063
+013-release,release 1.0 (partition PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063
