@@ -23,11 +23,11 @@ column-feed-inputs:
 	@cd $(FEED_INPUTS) && sha256sum doppler_column.odb doppler_column.def doppler_column.spef | tee inputs.sha256
 
 # FEED ROWS
-# One row of feed points on every full-height M9 strap of each instance, the two rows that the
-# chip must provide, three rows (the array of the column's first sign-off runs) and the bump
-# array of the sign-off configuration, in one session. The required rows and the array must
-# hold the drop limit. The single row is the bound, and it and the three rows are reported on
-# NOTE lines.
+# One row of feed points on every full-height M9 strap of each instance, the two rows of the
+# column notes' estimate (the "required" lines), three rows, which the chip must provide, and
+# the bump array of the sign-off configuration, which equals them, in one session. The two
+# rows and the array must hold the drop limit. The single row is the bound, and it and the
+# three rows are reported on NOTE lines.
 column-feed-rows: column-feed-inputs
 	@mkdir -p $(FEED_BUILD)/feeds $(FEED_BUILD)/drop
 	python3 flow/column/feed_rows.py $(FEED_INPUTS)/doppler_column.def 1 $(FEED_VOLTS) $(FEED_BUILD)/feeds/row
