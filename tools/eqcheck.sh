@@ -66,4 +66,8 @@ cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -o 'Verdict: .*' run.log | cut -c1-200 || tail -5 run.log
+# Where the designs differ, the first output that shows it
+if [ "$status" -ne 0 ] && [ -f report.json ]; then
+    python3 -c 'import json, sys; print("differs:", json.load(open(sys.argv[1])).get("why", "no reason given"))' report.json
+fi
 exit $status
