@@ -57,5 +57,10 @@ for index in list(top.each_child_cell()):
 if missing:
     raise RuntimeError("gds: no layout for " + " ".join(sorted(missing)))
 
-layout.write(out)
+# The library and structure headers get a fixed time in place of the time of writing, so that
+# the same layout always gives the same file.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds: {filled} cells filled, written to {out}")
