@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 CI_OUT = build/ci
 
-.PHONY: ci check-tools signoff-function unit-tests lanes-test model-check
+.PHONY: ci check-tools signoff-function patch-bench patch-bench-fails unit-tests lanes-test model-check
 
 ci:
 	bash scripts/ci.sh
@@ -15,6 +15,13 @@ signoff-function:
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
+
+# The bench of the release's patch on its patched copy, and its new tests on the released RTL
+patch-bench:
+	$(MAKE) --no-print-directory eco-bench PATCH=$(RELEASE_PATCH)
+
+patch-bench-fails:
+	$(MAKE) --no-print-directory eco-bench-fails PATCH=$(RELEASE_PATCH)
 
 unit-tests:
 	SIM="$(SIM)" sh tests/unit/run.sh

@@ -9,7 +9,7 @@ RELEASED_DB ?= $(firstword $(wildcard $(RELEASED)/eco/doppler.odb) $(RELEASED)/r
 ifneq ($(PATCH),)
 ifeq ($(abspath $(BUILD)),$(abspath $(PATCH_BUILD)))
 PATCH_SCRIPT = $(PATCH_DIR)/$(PATCH)/patch.tcl
-PATCH_FILES = $(sort $(wildcard $(PATCH_DIR)/$(PATCH)/*))
+PATCH_FILES = $(PATCH_SCRIPT)
 ECO_FROM = $(BUILD)/released/doppler.odb
 ECO_FROM_STAMP = $(BUILD)/released/inputs.sha256
 
@@ -22,8 +22,95 @@ $(BUILD)/released/doppler.odb: $(BUILD)/released/inputs.sha256
 endif
 endif
 
-.PHONY: eco-patch
+# PATCHED SOURCES
+# The released RTL, bench, model, cases and design description are copied, and the patch
+# folder's *.patch files, if any, are applied to the copy in name order. The copy's model then writes
+# its cases again, and its design description names the copied files and cases.
+PATCH_SOURCE = $(PATCH_BUILD)/source
+PATCH_DIFFS = $(sort $(wildcard $(PATCH_DIR)/$(PATCH)/*.patch))
+PATCH_SOURCE_DIRS = rtl tb model tests designs
+PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco-patch eco-source eco-synth eco-equivalence eco-equivalence-fails eco-bench eco-function
+
+$(PATCH_SOURCE)/inputs.sha256: FORCE
+	@$(STAMP) $@ eco/patch.mk $(PATCH_DIFFS) $(shell find $(PATCH_SOURCE_DIRS) -type f -not -path '*/__pycache__/*' | sort)
+
+$(PATCH_SOURCE)/designs/$(DESIGN).json: $(PATCH_SOURCE)/inputs.sha256
+	rm -rf $(PATCH_SOURCE)/copy && mkdir -p $(PATCH_SOURCE)/copy
+	cp -r $(PATCH_SOURCE_DIRS) $(PATCH_SOURCE)/copy/
+	find $(PATCH_SOURCE)/copy -name __pycache__ -prune -exec rm -rf {} +
+	for diff in $(PATCH_DIFFS); do patch -p1 -s --no-backup-if-mismatch -d $(PATCH_SOURCE)/copy < $$diff || exit 1; done
+	python3 $(PATCH_SOURCE)/copy/model/make_cases.py > $(PATCH_SOURCE)/cases.log 2>&1 || { cat $(PATCH_SOURCE)/cases.log; exit 1; }
+	python3 $(PATCH_SOURCE)/copy/model/make_cases.py --check >> $(PATCH_SOURCE)/cases.log 2>&1 || { cat $(PATCH_SOURCE)/cases.log; exit 1; }
+	cd $(PATCH_SOURCE) && rm -rf $(PATCH_SOURCE_DIRS) copy/build && mv copy/* . && rmdir copy
+	python3 -c 'import json, sys; \
+		prefix = sys.argv[2] + "/"; design = json.load(open(sys.argv[1])); \
+		move = lambda paths: [prefix + path for path in paths]; \
+		design["files"] = move(design["files"]); design["inc"] = move(design.get("inc", [])); \
+		bench = design["bench"]; \
+		[bench.__setitem__(key, move(bench[key])) for key in ("files", "inc", "data") if key in bench]; \
+		bench["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in bench["plusargs"]]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(PATCH_SOURCE)
+
+eco-source: $(PATCH_SOURCE)/designs/$(DESIGN).json
+
+# PATCHED NETLIST
+# Synthesis of the patched RTL, in the patch build. Sign-off compares the patched layout with
+# it, and it is never committed.
+eco-synth: eco-source
+	$(MAKE) --no-print-directory BUILD=$(PATCH_BUILD) RTL_FILES="$(PATCH_RTL)" synth
+
+# The patched layout's netlist against the patched RTL, and against the released RTL, where
+# the proof must fail at apb_pslverr.
+eco-equivalence: eco-synth
+	THREADS=$(THREADS) $(EQUIV_RUN) $(PATCH_BUILD)/equivalence $(PATCH_BUILD)/finish/doppler.v \
+		$(PATCH_BUILD)/synth/stages $(PATCH_RTL) > $(PATCH_BUILD)/equivalence.log 2>&1 \
+		|| { tail -20 $(PATCH_BUILD)/equivalence.log; exit 1; }
+	@tail -1 $(PATCH_BUILD)/equivalence.log
+
+eco-equivalence-fails: eco-synth
+	@if THREADS=$(THREADS) $(EQUIV_RUN) $(PATCH_BUILD)/equivalence-released $(PATCH_BUILD)/finish/doppler.v \
+		$(RELEASED)/synth/stages $(RTL_FILES) > $(PATCH_BUILD)/equivalence-released.log 2>&1; then \
+		echo "FAIL the patched layout proved equal to the released RTL"; exit 1; fi
+	@grep -q 'apb_pslverr' $(PATCH_BUILD)/equivalence-released.log \
+		|| { echo "FAIL the proof failed, but not at apb_pslverr"; tail -3 $(PATCH_BUILD)/equivalence-released.log; exit 1; }
+	@tail -2 $(PATCH_BUILD)/equivalence-released.log
+	@echo "PASS the patched layout differs from the released RTL at apb_pslverr"
+
+# Bench, coverage and mutants of the patched copy, or its bench alone
+eco-bench: eco-source
+	signoff run signoff/doppler_eco.toml -D patch=$(PATCH) -j $(CI_JOBS) --only bench --out build/signoff-eco-bench/$(PATCH)
+
+eco-function: eco-source
+	signoff run signoff/doppler_eco.toml -D patch=$(PATCH) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+		--out build/signoff-eco-function/$(PATCH)
+
+# The patched bench and cases on the released RTL. Each run listed for the patch holds tests
+# that it added, and passes here only if it fails with the line given for it.
+PATCH_BENCH_FAILS = $(PATCH_BUILD)/bench-fails
+BENCH_FAILS_ro_write_error = \
+	'registers|+test=registers|APB write of 0x000 ended with pslverr 0, expected 1' \
+	'clusters|+test=clusters|APB write of 0x02c ended with pslverr 0, expected 1' \
+	'resets|+test=resets +seed=5|APB write of 0x02c ended with pslverr 0, expected 1' \
+	'reset_apb|+test=reset_apb +seed=7|3 pclk edges after rst_n rose: the write ended with pslverr 0, not 1'
+
+.PHONY: eco-bench-fails
+eco-bench-fails: eco-source
+	@test -n "$(BENCH_FAILS_$(PATCH))" || { echo "FAIL no bench runs are listed for $(PATCH)"; exit 1; }
+	@mkdir -p $(PATCH_BENCH_FAILS)
+	@printf '%s\n' $(BENCH_FAILS_$(PATCH)) | while IFS='|' read -r name plusargs line; do \
+		log=$(PATCH_BENCH_FAILS)/$$name.log; \
+		$(SIM_RTL_RUN) doppler_tb tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x64.v \
+			tests/models/fakeram7_64x28.v $(RTL_FILES) $(PATCH_SOURCE)/tb/doppler_tb.sv \
+			$$plusargs +cases=$(PATCH_SOURCE)/tests/cases > $$log 2>&1; \
+		grep -q '^BENCH FAIL' $$log || { echo "FAIL $$name: the run did not fail on the released RTL, see $$log"; exit 1; }; \
+		caught=$$(grep -F -m1 -- "$$line" $$log) || { echo "FAIL $$name: no line '$$line' in $$log"; exit 1; }; \
+		echo "PASS $$name: caught, $$caught"; \
+	done
+
 eco-patch:
 	@test -n "$(PATCH)" || { echo "eco-patch: name the patch with PATCH=NAME"; exit 1; }
 	@test -f $(PATCH_DIR)/$(PATCH)/patch.tcl || { echo "eco-patch: no $(PATCH_DIR)/$(PATCH)/patch.tcl"; exit 1; }
+	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory BUILD=$(PATCH_BUILD) finish gds views

@@ -35,6 +35,10 @@ step signoff-function make signoff-function
 step unit-tests make unit-tests
 step lane-count make lanes-test
 
+# BENCH OF THE RELEASE'S PATCH
+step patch-bench make patch-bench
+step patch-bench-fails make patch-bench-fails
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place
 step flow-reports make check-flow
