@@ -188,8 +188,13 @@ APB
 The APB port is an APB3 slave on ``pclk``. Each access crosses to ``clk`` by
 the handshake of the specification, so the access phase lasts several cycles
 with ``apb_pready`` low. An access ends with ``apb_pready`` high for one
-cycle, with ``apb_prdata`` valid in that cycle for a read. ``apb_pslverr`` is set for an unlisted
-address and during either reset.
+cycle, with ``apb_prdata`` valid in that cycle for a read. ``apb_pslverr``
+is set for an unlisted address, for a write to a read-only register and
+during either reset.
+
+The error on a write to a read-only register holds from release 1.1, so that
+a driver's write to the wrong register is reported. Release 1.0 completes
+such a write without an error, and in both releases the write has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +205,8 @@ address and during either reset.
      - the access completes once, with the register's effect
    * - unlisted address
      - ``apb_pslverr`` set, read data 0, no effect
+   * - write to a read-only register (``RO`` below)
+     - ``apb_pslverr`` set, no effect (from release 1.1)
    * - ``rst_n`` or ``presetn`` asserted (their ``pclk`` copies)
      - ``apb_pready`` and ``apb_pslverr`` high in the first access cycle, read data 0, no request and no effect
    * - access in progress when ``rst_n`` asserts
@@ -218,6 +225,15 @@ Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
 read as 0 and ignore writes. An access to an unlisted address completes with
 ``apb_pslverr`` set and has no effect. Every register is reset by ``rst_n``
 only.
+
+================  =========================================================
+Access            Write
+================  =========================================================
+RW                writes the listed bits, without an error
+RW1C              clears each bit written with 1, without an error
+RO, write clears  clears the register whatever the data, without an error
+RO                no effect, ``apb_pslverr`` set from release 1.1
+================  =========================================================
 
 .. list-table::
    :header-rows: 1

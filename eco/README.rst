@@ -1,9 +1,15 @@
 Patches
 =======
 
-A change after release, whether functional or metal-only, is made as a patch to the released
-routed database rather than by a new run of the layout flow. Each patch has a folder of its
-own here, named after the change, and holds at least ``patch.tcl``.
+A change after release is made as a patch to the released routed database, never by a new
+run of the layout flow. Each patch has a folder of its own here, named after the change, which
+holds:
+
+* ``patch.tcl``, the edits to a copy of the released routed database. Every patch has one.
+* ``*.patch``, unified diffs of the RTL, bench and model for a functional change. They are
+  applied to a copy of the sources and never to the released files.
+
+The released build is only read, so release 1.0 stays as it was built.
 
 Running a patch
 ---------------
@@ -12,24 +18,61 @@ Running a patch
 
     make eco-patch PATCH=NAME
 
-copies the released routed database into ``build/doppler-eco/NAME/released/`` and runs the ECO
-stage, finish, GDS and views in ``build/doppler-eco/NAME/``. The ECO stage sources the patch,
-legalizes and routes what it changed, and then repairs the patched layout on its extracted
-wires as it does for the partition (see "Back end", section "ECO"). Every stage of a
-patch build has the usual content stamps, so an edit to the patch reruns only the stages after
-it.
+copies ``rtl``, ``tb``, ``model``, ``tests`` and ``designs`` into
+``build/doppler-eco/NAME/source/`` and applies the folder's diffs to the copy in name order.
+The copy's model then writes its cases again and checks them, and a design description is
+written for the copy that names the copied files. The patched RTL is synthesized into
+``build/doppler-eco/NAME/synth/``. The released routed database is copied into
+``released/`` of the patch build, and the ECO stage, finish, GDS and views run on it there.
 
-===============  ===============================  ============================================
-Variable         Default                          Meaning
-===============  ===============================  ============================================
-``PATCH``        none                             the patch folder's name
-``PATCH_DIR``    ``eco``                          where patch folders are found
-``RELEASED``     ``build/doppler``                the released build
-``RELEASED_DB``  ``$(RELEASED)/eco/doppler.odb``  the routed database that the patch starts
-                                                  from, or the routing stage's where the
-                                                  released build has no ECO stage
-``PATCH_BUILD``  ``build/doppler-eco/$(PATCH)``   the patch build
-===============  ===============================  ============================================
+The ECO stage sources ``patch.tcl``, legalizes and routes what it changed, and then repairs
+the patched layout on its extracted wires as it does for the partition ("Back end", section
+"ECO"). Every stage of a patch build has the usual content stamps. The layout changes through
+``patch.tcl`` alone, which is part of the ECO stage's stamp. The diffs are part of the copy's
+stamp, so an edit to a diff redoes the copy and synthesis but leaves the layout as it is.
+
+The netlist of the patched RTL is built by make in the patch build and is never committed.
+Sign-off and the equivalence targets read it from there. A patch without diffs, such as a
+resized cell, gets a copy of the released sources.
+
+=================================  ================================================================
+Target (with ``PATCH=NAME``)       What it does
+=================================  ================================================================
+``make eco-source``                the patched copy of the sources, its cases and its design
+                                   description, in ``source/``
+``make eco-synth``                 ``eco-source``, then synthesis of the patched RTL into
+                                   ``synth/doppler.v``
+``make eco-patch``                 ``eco-synth``, then the ECO stage, finish, GDS and views
+``make eco-equivalence``           proves the patched layout's final netlist equal to the patched
+                                   RTL
+``make eco-equivalence-fails``     the same proof against release 1.0's RTL, which passes only
+                                   when the proof fails
+``make eco-function``              the patched copy's bench, coverage and mutants, judged by the
+                                   sign-off command into ``build/signoff-eco-function/NAME``
+``make eco-bench-fails``           the patched copy's bench on release 1.0's RTL, in the runs
+                                   of ``PATCH_BENCH_FAIL_RUNS``, which passes only when each run
+                                   fails with its expected line
+=================================  ================================================================
+
+The equivalence targets read the final netlist, so they run after ``make eco-patch``. The two
+targets that must fail show that the change reached the layout and that the bench can tell
+the releases apart.
+
+===================  ======================================  ====================================
+Variable             Default                                 Meaning
+===================  ======================================  ====================================
+``PATCH``            none                                    the patch folder's name
+``PATCH_DIR``        ``eco``                                 where patch folders are found
+``RELEASED``         ``build/doppler``                       the released build
+``RELEASED_DB``      ``$(RELEASED)/eco/doppler.odb``         the routed database that the patch
+                                                             starts from, or the routing stage's
+                                                             where the released build has no ECO
+                                                             stage
+``PATCH_BUILD``      ``build/doppler-eco/$(PATCH)``          the patch build
+``PATCH_SOURCE``     ``$(PATCH_BUILD)/source``               the patched copy of the sources
+``RELEASE_PATCH``    ``ro_write_error``                      the patch of the current release
+``PARTITION_BUILD``  ``build/doppler-eco/$(RELEASE_PATCH)``  the partition that the column places
+===================  ======================================  ====================================
 
 Format of a patch
 -----------------
@@ -44,28 +87,23 @@ connections:
 * ``odb::dbInst_create``, ``dbITerm connect`` and ``disconnect`` add gates and rewire pins.
   A new instance must be given a location and the status ``PLACED``.
 
-A patch must not place, route or repair. The stage compares the cells and nets with those
-before the patch, legalizes only new and resized cells, takes the wires off every net whose
-pins changed or moved, and routes them incrementally. The patched database then goes through
-the usual repair, and the stage report lists both steps:
+A patch must not run placement, routing or repair. The stage compares the cells and nets with
+those before the patch, legalizes only new and resized cells while the others are locked,
+takes the wires off every net whose pins changed or moved, and routes them incrementally. The
+patched database then goes through the usual repair. The stage report ``summary.rpt`` lists
+both steps (see the patch ``ro_write_error`` below for an example). ``cells.rpt`` beside it
+names every cell that the patch or the repair added, removed, resized or moved, with its cell
+before and after. The stage fails if the router leaves violations.
 
-::
+No tool computes a functional patch. The patch builds the changed logic from library cells,
+written from the RTL diff, and removes gates that the change leaves without a load. Every flop
+of the block has only QN connected, which carries the complement of the register's value, so
+logic that reads a register starts from the complement. The proof of ``make eco-equivalence``
+checks the result against the patched RTL.
 
-    patch cells added 0 removed 0 resized 1 moved 0 nets rerouted 2
-    patch router violations 0
-    before func ss setup wns 35.0 tns 0.0 hold wns 17.6 tns 0.0
-    ...
-    nothing to repair
-    routed database written with the changes
-
-``cells.rpt`` beside it names every cell that the patch or the repair added, removed, resized
-or moved, with its cell before and after. The stage fails if the router leaves violations.
-
-Every file of the patch folder is part of the stage's content stamp. A functional change also
-needs the resynthesized netlist of the new RTL in the patch folder, since the equivalence
-check of sign-off compares the patched layout with it. No tool computes a functional patch,
-so the changed registers' fan-in cones are copied into the database by the patch, and dead
-gates are removed.
+The diffs are written against the repository root (``patch -p1``). A diff of the model must
+leave the cases that the copy's model writes in step with the copy's bench, because the copy
+regenerates and checks them before synthesis.
 
 An example, which makes one slew buffer stronger:
 
@@ -77,17 +115,126 @@ Sign-off of a patch
 -------------------
 
 ``signoff/doppler_eco.toml`` signs a patch build off with the partition's locked limits and
-settings. It takes the patch name on the command line, and the resynthesized netlist for a
-functional change:
+settings. It takes the patch name on the command line:
 
 ::
 
     signoff run signoff/doppler_eco.toml -D patch=NAME
-    signoff run signoff/doppler_eco.toml -D patch=NAME -D synth=eco/NAME/doppler.v
+
+It reads the patched copy's design description (``source/designs/doppler.json``) and the
+netlist of the patch build (``synth/doppler.v``), so the bench, coverage, mutants and
+equivalence checks all see the patched design. Both are made by ``make eco-patch``.
 
 Its ``[frozen]`` table compares the patched layout with the released final DEF. A patch may
 add and resize cells and change the signal wires. The ports, pins and their order, the
 outline, the clock tree and the places of the released cells must stay as released, because
-the column abuts the released outline and balances its clock spine to it. A cell that a
-patch removes, or a cell that must move, is listed under ``except`` with its reason. A
-metal-only patch adds ``base_layers`` to the kept items.
+the column abuts the released outline and balances its clock spine to it. A cell that a patch
+removes, or a cell that must move, is listed under ``except`` with its reason.
+
+Base layers
+-----------
+
+The partition holds no spare cells. Every functional patch therefore places new gates in free
+sites, which changes the base layers (the device layers such as active and gate, M1 and the
+cells' own layers) along with the routing above them, and needs new masks for all of them.
+
+A metal-only patch would change only the routing layers. It needs cells that are already on
+the die to rewire, which the layout flow would have to provide from the start:
+
+* spare cells, or programmable filler or gate-array cells, placed, tied off and kept through
+  repair and fill
+* a list of the spare cells with their locations, from which a patch takes its gates
+* ``base_layers`` in the keep list of the ``[frozen]`` table, so that sign-off checks that the
+  base layers are as released
+
+Patch ro_write_error
+--------------------
+
+From release 1.1 a write to a read-only register completes with ``apb_pslverr`` set and has
+no effect, so that a driver's write to the wrong register is reported instead of being
+dropped silently. Release 1.0 completes such a write without an error. The read-only
+registers are ``ID``, ``TRACK_LIVE``, ``DOPPLER_VALID``, ``POSITION_VALID``,
+``PROFILE_COUNT`` and every ``DOPPLER[i]`` and ``STEP[i]``. Everything else on the APB port
+behaves as in release 1.0 ("Doppler estimator macro: interface", section "APB").
+
+================  ==============================================================================
+File              Content
+================  ==============================================================================
+``rtl.patch``     a ``read_only`` decode in the register file, and
+                  ``response_error <= !listed || (access_write && read_only)``
+``bench.patch``   the bench of the patched copy
+``model.patch``   the model of the patched copy
+``patch.tcl``     the same change in a copy of the released routed database
+================  ==============================================================================
+
+``patch.tcl`` finds the register file's error flop (``u_reg_file.response_error``) and the QN
+nets of ``pending``, ``access_write`` and ``access_address[9:0]`` by query. The address is
+held as a word address (byte address bits 11:2). The patch decodes the read-only words, which
+are 0x000, 0x008 to 0x00B and 0x010 to 0x02F with bits 9:6 at zero (byte addresses 0x000,
+0x020 to 0x02C and 0x040 to 0x0BC), and ORs the decode, qualified by a pending write, into
+the flop's D. While ``pending`` is low, D holds the flop's value as before. Eight cells are
+added, all LVT (``_ASAP7_75t_L``). Each is named after the net that it drives, with the
+suffix ``_gate``, because a netlist may not give a cell and a net the same name:
+
+=========  ===================================  ================================================
+Cell       Instance                             Output
+=========  ===================================  ================================================
+NAND2x1    ``ro_write_error_low_pair_gate``     address bit 1 or bit 0 set
+NAND2x1    ``ro_write_error_low_bits_gate``     bit 3 set, or bits 1:0 clear
+AND4x1     ``ro_write_error_first_page_gate``   bits 5, 4 and 2 clear and the above (``ID``,
+                                                and ``TRACK_LIVE`` to ``PROFILE_COUNT``)
+XOR2x1     ``ro_write_error_value_pages_gate``  bits 5:4 at 01 or 10 (``DOPPLER[i]`` and
+                                                ``STEP[i]``)
+AND4x1     ``ro_write_error_upper_zero_gate``   bits 9:6 clear
+OA21x2     ``ro_write_error_read_only_gate``    either page decode, with bits 9:6 clear
+NOR2x1     ``ro_write_error_write_gate``        ``pending`` and ``access_write``
+AO21x1     ``ro_write_error_d_gate``            a pending write to a read-only register, or
+                                                the flop's former D
+=========  ===================================  ================================================
+
+Each cell takes the free site nearest to the flop, found by scanning the rows within five rows
+of it for gaps between the placed cells, on the site grid and in the row's orientation. In
+the patch build all eight lie within three rows and 1.4 um of the flop. No released cell
+moves, the clock tree is untouched, and no flop is added, so the scan chains stay as released.
+
+The ECO stage routed the patch without violations and found nothing to repair on its own
+extraction::
+
+    patch cells added 8 removed 0 resized 0 moved 0 nets rerouted 21
+    patch router violations 0
+    before func ss setup wns 35.0 tns 0.0 hold wns 17.6 tns 0.0
+    before func ff setup wns 121.9 tns 0.0 hold wns 6.1 tns 0.0
+    ...
+    nothing to repair
+    routed database written with the changes
+
+The patched LEF abstract has the same SHA-256 as release 1.0's, and the patched layout's
+final netlist is proved equivalent to the patched RTL.
+
+Targets of ro_write_error
+-------------------------
+
+The patch's targets are goals in ``signoff/doppler_eco.toml``. Their bounds follow from the
+change's logic, with the slacks of release 1.0 (run 013) as the starting point.
+
+* Cells added, at most 8. The decode reads twelve nets (ten address bits, ``pending`` and
+  ``access_write``) and feeds one existing D. With gates of up to four inputs the eight gates
+  above are what the logic takes. A patch that needs repair cells on top of them misses the
+  target on purpose, so that its repair is looked at before release.
+* Cells moved, removed and resized, none. The change only adds logic, and the column abuts the
+  released placement.
+* Setup at SS, at least +33.0 ps. The change adds one AO21 to the error flop's D path and one
+  input load to each of the twelve nets it reads, which costs a path through them about one
+  gate delay (20 to 30 ps at SS). In release 1.0 every path through those nets had at least
+  211 ps of setup slack at SS, and the error flop's D had 425 ps, so none of them can become
+  the block's worst path. The worst stays at release 1.0's +38.0 ps, and 5 ps are kept for
+  the extraction of the 21 rerouted nets.
+* Hold at FF, at least +5.1 ps. The added loads slow the paths through the twelve nets, which
+  only raises their hold slack, and the new path through the decode has at least three gates.
+  The worst hold stays where release 1.0 had it (+6.1 ps), less 1 ps for the rerouted nets.
+
+On the patch build, static timing of the final netlist and parasitics gives what the bounds
+assume. The error flop's D has 385 ps of setup at SS (425 ps in release 1.0) and 43.2 ps of
+hold at FF (55.6 ps). The paths through the twelve nets lost up to 24.8 ps of setup at SS
+(``access_address[1]``, from 250.2 to 225.4 ps) and keep at least 196.7 ps, and their hold at
+FF rose from at least 18.3 to at least 23.3 ps.

@@ -1,14 +1,14 @@
 include = "signoff/doppler.limits.toml"
-design = "designs/doppler.json"
+design = "$patches/$patch/source/designs/doppler.json"
 name = "doppler-eco-$patch"
 
 # A patch build is named on the command line, for example
 # signoff run signoff/doppler_eco.toml -D patch=NAME
+# The RTL, bench and netlist are the patched copies that make builds in the patch build.
 [vars]
 patch = "none"
 patches = "build/doppler-eco"
 released = "build/doppler"
-synth = "build/doppler/synth/doppler.v"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -19,7 +19,7 @@ name = "fakeram7_64x28"
 model = ["tests/models/fakeram7_64x28.v"]
 
 [files]
-synth = "$synth"
+synth = "$patches/$patch/synth/doppler.v"
 def = "$patches/$patch/finish/doppler.def"
 gds = "$patches/$patch/finish/doppler.gds"
 
@@ -30,6 +30,35 @@ gds = "$patches/$patch/finish/doppler.gds"
 start = "$released/finish/doppler.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a patch changes logic and signal wires only; the column abuts the released outline, pins and clock tree"
+
+# TARGETS OF RO_WRITE_ERROR
+# The bounds are derived in the notes "Patches", section "Targets of ro_write_error": the
+# eight gates of the decode and no released cell moved, removed or resized, and release
+# 1.0's setup at SS (+38.0 ps) and hold at FF (+6.1 ps) less what the patch's added loads and
+# rerouted wires can cost.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.033
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
 
 [[mode]]
 name = "func"
