@@ -112,6 +112,12 @@ early: $(BUILD)/place/doppler.odb
 picture: $(BUILD)/place/doppler.odb
 	DEF=$(BUILD)/place/doppler.def IMAGE=$(abspath $(BUILD))/place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+# RELEASE
+# Release 1.1 is release 1.0's partition with one patch, and the column places that patch
+# build.
+RELEASE_PATCH = ro_write_error
+PARTITION_BUILD ?= build/doppler-eco/$(RELEASE_PATCH)
+
 include ci.mk
 include flow/simchecks.mk
 include flow/backend.mk

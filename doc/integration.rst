@@ -67,6 +67,31 @@ The kit's SRAM views are typical-only, so these figures are estimates:
   010) rest on these figures, and so do both levels' drop figures, because
   the column takes each instance at 53.1 mW.
 
+Release 1.1 and later changes
+-----------------------------
+
+Release 1.1 is release 1.0's routed partition with one patch,
+``ro_write_error``, under which a write to a read-only register ends with
+``apb_pslverr`` ("Doppler estimator macro: interface", section "APB"). The
+patch adds eight gates in free sites beside the register file and reroutes
+their nets. No released cell moves, and the outline, pins and clock tree stay
+as released ("Patches", section "Patch ro_write_error"). The column of release
+1.1 places the patched partition. Its abstract is the same file as release
+1.0's (the same SHA-256) and its pin order is the same, so the column's
+outline, ports and feed points stay as in release 1.0. The figures in these
+notes come from the runs of release 1.0.
+
+The partition holds no spare cells. Every functional change after release
+therefore places new gates in free sites and needs new base layers, because
+the device layers, M1 and the cells' own layers change as well as the
+routing above them. A metal-only change, which leaves the base layers as
+released, would need cells to be there from the start:
+
+* spare cells, or programmable filler or gate-array cells, placed, tied off
+  and kept when the partition is laid out
+* a list of the spare cells with their locations
+* a sign-off that checks the base layers against the release
+
 Outline and pins
 ----------------
 
@@ -299,7 +324,7 @@ Level and analysis                               Limit   VDD     VSS     Source
 ===============================================  ======  ======  ======  ==========================================
 Partition, its own sign-off                      1%      0.55%   0.57%   run 008
 Column, its flow's analysis with three rows      2%      0.64%   0.30%   run 012
-Column, the sign-off command's drop check        2%      0.42%   0.20%   run 012
+Column, the sign-off command's drop check        2%      0.32%   0.20%   run 013
 ===============================================  ======  ======  ======  ==========================================
 
 =====================================  ===========  ==============
@@ -349,10 +374,22 @@ Two rows           544     0.90%, 0.68%           0.69%, 0.68%
 Three rows         816     0.64%, 0.30%           0.30%, 0.30%
 =================  ======  =====================  =====================
 
-The sign-off command's drop check read two rows at 2.62% on both nets and
-three rows at 0.42% and 0.20% (run 012). With three rows a feed point lies
-where its solver loads each strap, so its figure speaks for the channels, and
-the flow's for the straps over the instances.
+The sign-off command's drop check read two rows at 2.62% on both nets (run
+012) and three rows at 0.32% and 0.20% (run 013). With three rows a feed
+point lies where its solver loads each strap, so its figure speaks for the
+channels, and the flow's for the straps over the instances.
+
+When the check ran alone in run 012, the same three rows read 0.42% on VDD.
+Both runs solved the same grid with the same feed points and the same load
+of each instance, and the difference lies in the column's own cells, whose
+power the check takes from the column's bench. The worst VDD point is a hold
+buffer in the east channel, which has no VDD strap on M9, so the drop there
+follows the power of the channel's 480 cells. Run 012 played an earlier
+workload with short output stalls, under which the east outputs toggled far
+more often, and the channel drew 1.311 times as much as under the released
+workload of run 013 (2.25 mV x 1.311 = 2.95 mV, the 0.42% of run 012). The
+channel figure must therefore be quoted with its workload ("Column layout",
+section "Drop and workload").
 
 Because the specification divides the chip's 3% between the partition and
 the column alone, the feed points count as ideal sources, and any drop in the

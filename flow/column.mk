@@ -9,16 +9,17 @@ COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 COLUMN_COMMON = flow/settings.tcl flow/column/setup.tcl
 COLUMN_CORES ?= 7-14
 COLUMN_PINNED = taskset -c $(COLUMN_CORES)
-COLUMN_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(BUILD)) THREADS=$(THREADS)
+COLUMN_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD)) THREADS=$(THREADS)
 COLUMN_RUN = $(COLUMN_PINNED) $(PNR_RUN)
 
-# The partition's views, GDS and parasitics are read here and never made: they enter the
-# content stamps, not the prerequisites, so that no rule of the partition runs from here.
-# Its timing view, where it exists, stands for the instances in synthesis.
-PARTITION_VIEWS = $(BUILD)/views
+# The column places the partition of PARTITION_BUILD, which is the release's patch build.
+# Its views, GDS and parasitics are read here and never made: they enter the content stamps,
+# not the prerequisites, so that no rule of the partition runs from here. Its timing view,
+# where it exists, stands for the instances in synthesis.
+PARTITION_VIEWS = $(PARTITION_BUILD)/views
 PARTITION_LIB = $(wildcard $(PARTITION_VIEWS)/doppler_ss.lib)
-PARTITION_GDS = $(BUILD)/finish/doppler.gds
-PARTITION_FINAL = $(BUILD)/finish/doppler.v $(BUILD)/finish/doppler.spef
+PARTITION_GDS = $(PARTITION_BUILD)/finish/doppler.gds
+PARTITION_FINAL = $(PARTITION_BUILD)/finish/doppler.v $(PARTITION_BUILD)/finish/doppler.spef
 
 # The column's constraints read the partition's mean clock arrival at each corner.
 COLUMN_CONSTRAINTS = $(COLUMN_SDC) constraints/doppler_column_shift.sdc constraints/doppler_column_reference.tcl \
@@ -177,7 +178,7 @@ column-picture: $(COLUMN_BUILD)/finish/doppler_column.odb
 # Both levels' final netlists and parasitics, in each mode at SS and FF. Each mode's summary
 # must end with its count of items and hold no FAIL.
 FLAT_REPORTS = $(COLUMN_BUILD)/flat
-FLAT_ENV = COLUMN_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(BUILD))
+FLAT_ENV = COLUMN_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD))
 
 flat-timing: $(COLUMN_BUILD)/finish/doppler_column.odb
 	@ls $(PARTITION_FINAL) > /dev/null

@@ -7,9 +7,22 @@ HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/doppler_$(corner).
 HANDOFF_SDC = $(HANDOFF)/doppler_func.sdc $(HANDOFF)/doppler_shift.sdc
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES) doppler_pins.csv check_views.rpt sdc_readback.rpt) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-.PHONY: handoff handoff-cases
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_PATCH ?=
 
-handoff: finish gds views $(HANDOFF)/manifest.json
+.PHONY: handoff handoff-1.0 handoff-build handoff-cases
+
+# RELEASES
+# Release 1.1 is the patch build of RELEASE_PATCH; release 1.0's views stay buildable from the
+# released build.
+handoff:
+	$(MAKE) --no-print-directory BUILD=$(PARTITION_BUILD) PATCH=$(RELEASE_PATCH) HANDOFF_RELEASE=1.1 \
+		HANDOFF_PATCH=$(RELEASE_PATCH) handoff-build
+
+handoff-1.0:
+	$(MAKE) --no-print-directory BUILD=$(RELEASED) HANDOFF_RELEASE=1.0 handoff-build
+
+handoff-build: finish gds views $(HANDOFF)/manifest.json
 	@python3 scripts/handoff_manifest.py verify $(HANDOFF) $(BUILD)
 
 # COPIES
@@ -68,8 +81,16 @@ $(HANDOFF)/doppler_pins.csv: $(PINS) $(FINAL)/doppler.odb scripts/handoff_pins.p
 	python3 scripts/handoff_pins.py $(PINS) $(FINAL)/doppler.def $@
 
 # MANIFEST
-$(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF)
+# A patch's manifest also holds the released abstract and pin order, which it must equal.
+RELEASED_PINS = $(HANDOFF_WORK)/released_pins.csv
+
+$(RELEASED_PINS): $(PINS) $(RELEASED)/finish/doppler.def scripts/handoff_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_pins.py $(PINS) $(RELEASED)/finish/doppler.def $@
+
+$(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py $(if $(HANDOFF_PATCH),$(RELEASED_PINS))
+	python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
+		$(if $(HANDOFF_PATCH),$(HANDOFF_PATCH) $(RELEASED)/views/doppler.lef $(RELEASED_PINS))
 
 # BAD INPUTS
 # Each check must fail on a damaged copy: the manifest on a changed and on a missing file, the

@@ -1,26 +1,51 @@
 SIGNOFF_OUT = build/signoff
-SIGNOFF_CHECKS = own-checks scan-shift reset-xcheck flat-timing column-feed-rows handoff
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/checks
+PATCH_MAKE = $(MAKE) --no-print-directory PATCH=$(RELEASE_PATCH)
+PATCH_BUILD_MAKE = $(PATCH_MAKE) BUILD=$(PARTITION_BUILD) SIMCHECK_DIR=$(PARTITION_BUILD)/simchecks \
+	RTL_FILES="$(addprefix $(PARTITION_BUILD)/source/,$(RTL_FILES))"
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 
-# SIGN-OFF OF BOTH LEVELS
-# The column reads the partition's GDS, views and parasitics without depending on them, so
-# the partition is built first. The project's own checks and the hand-off views run beside
-# the partition's sign-off, each with its log under $(SIGNOFF_LOGS). The column's sign-off
-# takes most of the machine and runs last, alone. Every check goes ahead when another fails,
-# and the target fails at the end.
+# OWN CHECKS
+# Release 1.0's own checks, those of the patch build and the column's, each with its log
+# under $(SIGNOFF_LOGS). Every check runs when another fails.
+signoff-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	check() { \
+		name=$$1; shift; \
+		if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "PASS $$name"; \
+		else echo "FAIL $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
+	}; \
+	check own-checks $(MAKE) own-checks; \
+	check scan-shift $(MAKE) scan-shift; \
+	check reset-xcheck $(MAKE) reset-xcheck; \
+	check handoff-1.0 $(MAKE) handoff-1.0; \
+	check patch-own-checks $(PATCH_BUILD_MAKE) own-checks; \
+	check patch-scan-shift $(PATCH_BUILD_MAKE) scan-shift; \
+	check patch-reset-xcheck $(PATCH_BUILD_MAKE) reset-xcheck; \
+	check patch-equivalence $(PATCH_MAKE) eco-equivalence; \
+	check patch-equivalence-fails $(PATCH_MAKE) eco-equivalence-fails; \
+	check patch-bench-fails $(PATCH_MAKE) eco-bench-fails; \
+	check handoff $(MAKE) handoff; \
+	check flat-timing $(MAKE) flat-timing; \
+	check column-feed-rows $(MAKE) column-feed-rows; \
+	exit $$failed
+
+# SIGN-OFF OF RELEASE 1.1
+# Release 1.0 is built first, then the patch on its routed database, then the column on the
+# patch build: the column reads the partition's GDS, views and parasitics without depending
+# on them. The own checks run beside the partition's and the patch's sign-off. The column's
+# sign-off takes most of the machine and runs last, alone. The target fails at the end when
+# any step failed.
 signoff:
 	$(MAKE) finish gds views
+	$(PATCH_MAKE) eco-patch
 	$(MAKE) column
-	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	( failed=0; \
-	  for check in $(SIGNOFF_CHECKS); do \
-		if $(MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then echo "PASS $$check"; \
-		else echo "FAIL $$check, see $(SIGNOFF_LOGS)/$$check.log"; failed=1; fi; \
-	  done; exit $$failed ) & checks=$$!; \
+	$(MAKE) --no-print-directory signoff-checks & checks=$$!; \
 	signoff run signoff/doppler.toml --out $(SIGNOFF_OUT)/doppler || status=1; \
+	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
 	wait $$checks || status=1; \
 	signoff run signoff/doppler_column.toml --out $(SIGNOFF_OUT)/doppler_column || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: scripts/handoff_manifest.py write BUILD_DIR HANDOFF_DIR
+"""Usage: scripts/handoff_manifest.py write BUILD_DIR HANDOFF_DIR RELEASE [PATCH RELEASED_LEF RELEASED_PINS]
        scripts/handoff_manifest.py verify HANDOFF_DIR [BUILD_DIR]"""
 import hashlib
 import json
@@ -57,7 +57,7 @@ def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout
 
 
-def write(build, handoff):
+def write(build, handoff, release, patch=None, released_lef=None, released_pins=None):
     files = []
     for name, copy, source in contents():
         path = handoff / name
@@ -88,10 +88,20 @@ def write(build, handoff):
 
     stamps = {stage: digest(build / stage / "inputs.sha256") for stage in ("finish", "views")}
     modified = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
-    manifest = {"design": "doppler", "commit": git("rev-parse", "HEAD").strip(), "modified_files": modified,
-                "stage_stamps": stamps, "files": files, "notes": notes}
+    manifest = {"design": "doppler", "release": release, "commit": git("rev-parse", "HEAD").strip(),
+                "modified_files": modified}
+    # A patch keeps the released outline and pins, which the column abuts.
+    if patch:
+        manifest["patch"] = patch
+        manifest["released"] = {
+            "doppler.lef": {"file": str(released_lef), "sha256": digest(released_lef),
+                            "equal": digest(released_lef) == hashes["doppler.lef"]},
+            "doppler_pins.csv": {"file": str(released_pins), "sha256": digest(released_pins),
+                                 "equal": digest(released_pins) == hashes["doppler_pins.csv"]},
+        }
+    manifest.update({"stage_stamps": stamps, "files": files, "notes": notes})
     (handoff / MANIFEST).write_text(json.dumps(manifest, indent=2) + "\n")
-    print(f"manifest: {len(files)} files in {handoff / MANIFEST}")
+    print(f"manifest: release {release}{f' (patch {patch})' if patch else ''}, {len(files)} files in {handoff / MANIFEST}")
 
 
 # VERIFICATION
@@ -106,6 +116,11 @@ def verify(handoff, build):
     for name, copy, _ in contents():
         if name not in listed:
             faults.append(f"{name}: not in the manifest")
+    if "release" not in manifest:
+        faults.append("no release named")
+    for name, entry in manifest.get("released", {}).items():
+        if name not in listed or entry.get("sha256") != listed[name].get("sha256"):
+            faults.append(f"{name}: differs from the released {entry.get('file')}")
     present = {path.name for path in handoff.iterdir()} - {MANIFEST}
     for name in sorted(present - set(listed)):
         faults.append(f"{name}: in the folder but not in the manifest")
@@ -137,8 +152,8 @@ def verify(handoff, build):
     return 1 if faults else 0
 
 
-if len(sys.argv) >= 4 and sys.argv[1] == "write":
-    write(Path(sys.argv[2]), Path(sys.argv[3]))
+if len(sys.argv) in (5, 8) and sys.argv[1] == "write":
+    write(Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4], *sys.argv[5:6], *map(Path, sys.argv[6:8]))
 elif len(sys.argv) in (3, 4) and sys.argv[1] == "verify":
     sys.exit(verify(Path(sys.argv[2]), Path(sys.argv[3]) if len(sys.argv) == 4 else None))
 else:
