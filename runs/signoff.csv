@@ -14,6 +14,21 @@ doppler,setup_slack_ns,0.037999
 doppler,synth_cells,48298
 doppler,timed_endpoints,31608
 doppler,wire_length_um,293979
+doppler-eco-ro_write_error,bench_group_cycles,512.84
+doppler-eco-ro_write_error,bench_profile_cycles,5641.22
+doppler-eco-ro_write_error,cell_area_um2,7542.61
+doppler-eco-ro_write_error,core_area_um2,22120.5
+doppler-eco-ro_write_error,die_area_um2,22120.5
+doppler-eco-ro_write_error,excepted_endpoints,536
+doppler-eco-ro_write_error,exceptions,16
+doppler-eco-ro_write_error,hold_slack_ns,0.006101
+doppler-eco-ro_write_error,max_delays_ns,0.941
+doppler-eco-ro_write_error,period_ns,0.941
+doppler-eco-ro_write_error,power_mw,53.1245
+doppler-eco-ro_write_error,setup_slack_ns,0.037833
+doppler-eco-ro_write_error,synth_cells,48788
+doppler-eco-ro_write_error,timed_endpoints,31608
+doppler-eco-ro_write_error,wire_length_um,294034
 doppler_column,cell_area_um2,270.051
 doppler_column,core_area_um2,194063
 doppler_column,die_area_um2,194063
