@@ -22,7 +22,7 @@ STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
 	$(if $(DIE_WIDTH),DIE_WIDTH=$(DIE_WIDTH)) $(if $(DIE_HEIGHT),DIE_HEIGHT=$(DIE_HEIGHT))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan pdn place outline check check-flow check-floorplan check-floorplan-cases equivalence early picture FORCE
+.PHONY: all synth floorplan pdn place outline check check-flow check-floorplan check-floorplan-cases equivalence equivalence-routed early picture FORCE
 all: place
 
 # SYNTHESIS
@@ -105,6 +105,12 @@ equivalence: $(BUILD)/place/doppler.odb
 	THREADS=$(THREADS) $(EQUIV_RUN) $(BUILD)/equivalence $(BUILD)/place/doppler.v $(BUILD)/synth/stages $(RTL_FILES) \
 		> $(BUILD)/equivalence.log 2>&1 || { tail -20 $(BUILD)/equivalence.log; exit 1; }
 	@tail -1 $(BUILD)/equivalence.log
+
+# The routed netlist against the RTL
+equivalence-routed: $(BUILD)/finish/doppler.odb
+	THREADS=$(THREADS) $(EQUIV_RUN) $(BUILD)/equivalence-routed $(BUILD)/finish/doppler.v $(BUILD)/synth/stages $(RTL_FILES) \
+		> $(BUILD)/equivalence-routed.log 2>&1 || { tail -20 $(BUILD)/equivalence-routed.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence-routed.log
 
 early: $(BUILD)/place/doppler.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/doppler.def --out build/signoff-early/$(DESIGN)

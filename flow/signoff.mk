@@ -18,6 +18,7 @@ signoff-checks:
 		else echo "FAIL $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
 	}; \
 	check own-checks $(MAKE) own-checks; \
+	check equivalence-routed $(MAKE) equivalence-routed; \
 	check scan-shift $(MAKE) scan-shift; \
 	check reset-xcheck $(MAKE) reset-xcheck; \
 	check handoff-1.0 $(MAKE) handoff-1.0; \
