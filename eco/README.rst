@@ -49,9 +49,12 @@ Target (with ``PATCH=NAME``)       What it does
                                    when the proof fails
 ``make eco-function``              the patched copy's bench, coverage and mutants, judged by the
                                    sign-off command into ``build/signoff-eco-function/NAME``
+``make eco-bench``                 the patched copy's bench alone, as CI runs it
 ``make eco-bench-fails``           the patched copy's bench on release 1.0's RTL, in the runs
-                                   of ``PATCH_BENCH_FAIL_RUNS``, which passes only when each run
+                                   of ``BENCH_FAILS_NAME``, which passes only when each run
                                    fails with its expected line
+``make eco-picture``               ``patch.png`` of the patched area, with the cells whose names
+                                   begin with ``NAME_`` in red, over ``PICTURE_WINDOW_NAME``
 =================================  ================================================================
 
 The equivalence targets read the final netlist, so they run after ``make eco-patch``. The two

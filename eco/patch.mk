@@ -109,6 +109,17 @@ eco-bench-fails: eco-source
 		echo "PASS $$name: caught, $$caught"; \
 	done
 
+# Picture of the patched area, with the added cells in red and the cells named in
+# PICTURE_MARKED in blue, over PICTURE_WINDOW (um)
+PICTURE_WINDOW_ro_write_error = 84 52.5 91 57.5
+PICTURE_MARKED_ro_write_error = u_reg_file.response_error*
+
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/patch_picture.py -rd gds=$(PATCH_BUILD)/finish/doppler.gds \
+		-rd design=$(PATCH_BUILD)/finish/doppler.def -rd added="$(PATCH)_*" -rd marked='$(PICTURE_MARKED_$(PATCH))' \
+		-rd window="$(PICTURE_WINDOW_$(PATCH))" -rd out=$(PATCH_BUILD)/patch.png
+
 eco-patch:
 	@test -n "$(PATCH)" || { echo "eco-patch: name the patch with PATCH=NAME"; exit 1; }
 	@test -f $(PATCH_DIR)/$(PATCH)/patch.tcl || { echo "eco-patch: no $(PATCH_DIR)/$(PATCH)/patch.tcl"; exit 1; }
