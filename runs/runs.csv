@@ -12,3 +12,4 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
 011-column-reference,column whole sign-off (flat timing),21.6,0,6.1,,0,194063
 012-column-drop,column drop study (drop check alone),,,,,,194063
 013-release,release 1.0 (partition PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063
+014-release-1.1,release 1.1 (patch PASS; partition 1.0 PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063
