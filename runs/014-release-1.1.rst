@@ -30,6 +30,15 @@ patch's 23:58 to 00:24, and the own checks and both hand-offs beside them ended 
 The column's run took 00:28 to 01:19, most of it in the DRC deck (3,037 s) and the mutants
 (2,907 s).
 
+The patch's configuration was also run with ``--release`` on the same build (01:34 to 01:58
+UTC, its own output folder), which ends with::
+
+    SIGNOFF PASS doppler-eco-ro_write_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a clean clone of commit 5401f83, empty ``HOME``) passed 16 of 16 steps in
+1,162 s, beside that run. The patch's bench took 111 s there and its runs on release 1.0's
+RTL 15 s.
+
 Release 1.0 again
 -----------------
 
