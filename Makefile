@@ -18,7 +18,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 	|| ls rtl/*.sv | grep -v '_column\.sv$$')
 
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
-STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) \
+STAGE_ENV = BUILD_DIR=$(abspath $(BUILD)) THREADS=$(THREADS) FUNC_SDC=$(abspath $(SDC)) \
 	$(if $(DIE_WIDTH),DIE_WIDTH=$(DIE_WIDTH)) $(if $(DIE_HEIGHT),DIE_HEIGHT=$(DIE_HEIGHT))
 
 .DEFAULT_GOAL := all
@@ -126,6 +126,7 @@ PARTITION_BUILD ?= build/doppler-eco/$(RELEASE_PATCH)
 
 include ci.mk
 include flow/simchecks.mk
+include flow/grade.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/column.mk

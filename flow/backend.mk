@@ -1,4 +1,4 @@
-SHIFT_SDC = constraints/doppler_shift.sdc
+SHIFT_SDC ?= constraints/doppler_shift.sdc
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 CORES ?= 0-7
 PINNED = taskset -c $(CORES)

@@ -4,16 +4,18 @@
 include eco/patch.mk
 ECO_FROM ?= $(BUILD)/route/doppler.odb
 ECO_FROM_STAMP ?= $(BUILD)/route/inputs.sha256
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_HOOK ?= eco
 
 .PHONY: eco
 
 $(BUILD)/eco/inputs.sha256: $(ECO_FROM_STAMP) FORCE
-	@$(STAMP) $@ $< $(BACKEND_COMMON) flow/eco.tcl $(SDC) $(SHIFT_SDC) $(call hook,eco) $(PATCH_FILES) "=$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(BACKEND_COMMON) $(ECO_SCRIPT) flow/eco_procs.tcl $(SDC) $(SHIFT_SDC) $(call hook,$(ECO_HOOK)) $(PATCH_FILES) "=$(PNR_VERSION)"
 
 $(BUILD)/eco/doppler.odb: $(BUILD)/eco/inputs.sha256 $(ECO_FROM)
 	@mkdir -p $(@D)
 	$(STAGE_ENV) PREVIOUS=$(ECO_FROM) RESULTS=$(@D) SHIFT_SDC=$(SHIFT_SDC) PATCH=$(PATCH_SCRIPT) \
-		STAGE_HOOK=$(call hook,eco) $(PINNED) $(PNR_RUN) flow/eco.tcl > $(@D)/log.txt 2>&1 \
+		STAGE_HOOK=$(call hook,$(ECO_HOOK)) $(PINNED) $(PNR_RUN) $(ECO_SCRIPT) > $(@D)/log.txt 2>&1 \
 		|| { rm -f $@; tail -30 $(@D)/log.txt; exit 1; }
 	@cat $(@D)/summary.rpt
 

@@ -4,7 +4,7 @@ set flow_dir [file normalize [file dirname [info script]]]
 set project_dir [file dirname $flow_dir]
 set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "$project_dir/build/$design"}]
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
-set func_sdc $project_dir/constraints/doppler_func.sdc
+set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "$project_dir/constraints/doppler_func.sdc"}]
 set pin_file $project_dir/constraints/doppler_pins.csv
 
 # KIT
