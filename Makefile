@@ -7,6 +7,7 @@ DESIGN = doppler
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
 SDC = constraints/doppler_func.sdc
+SDC_PREFIX = constraints/doppler_
 PINS = constraints/doppler_pins.csv
 STAMP = flow/stamp.sh
 
@@ -131,4 +132,5 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/column.mk
 include flow/column_feed.mk
+include flow/column_1200.mk
 include flow/signoff.mk

@@ -36,7 +36,15 @@ proc column_reference {clock} {
     set residual [expr {$mean - [dict get $times $nearest]}]
 
     # PARTITION ARRIVAL
-    set views [file join [file dirname [info script]] .. build doppler views]
+    # The views of the partition that the flow places, else of the one that the column's
+    # constraints name in column_partition, else release 1.0's.
+    if {[info exists ::env(PARTITION_DIR)]} {
+        set views [file join $::env(PARTITION_DIR) views]
+    } elseif {[info exists ::column_partition]} {
+        set views [file join $::column_partition views]
+    } else {
+        set views [file join [file dirname [info script]] .. build doppler views]
+    }
     set partition_clock_arrival {}
     foreach tag {SS TT FF} {
         set file [file join $views doppler_[string tolower $tag]_clock.tcl]

@@ -1,15 +1,21 @@
 include tools/column.mk
 
-COLUMN_BUILD = build/doppler_column
-COLUMN_SDC = constraints/doppler_column_func.sdc
-COLUMN_CONFIG = signoff/doppler_column.toml
+# A grade of the column sets these on the command line ("flow/column_1200.mk"). Each mode's
+# constraints are STEM_func.sdc and STEM_shift.sdc, for the column and for the partition.
+COLUMN_BUILD ?= build/doppler_column
+COLUMN_SDC_STEM ?= constraints/doppler_column
+PARTITION_SDC_STEM ?= constraints/doppler
+COLUMN_CONFIG ?= signoff/doppler_column.toml
+COLUMN_DESIGN ?= designs/doppler_column.json
+COLUMN_SDC = $(COLUMN_SDC_STEM)_func.sdc
 COLUMN_PLATFORM = $(FLOW_HOME)/platforms/asap7
 COLUMN_KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
-COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/doppler_column.json"))["files"]))')
+COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(COLUMN_DESIGN)"))["files"]))')
 COLUMN_COMMON = flow/settings.tcl flow/column/setup.tcl
 COLUMN_CORES ?= 7-14
 COLUMN_PINNED = taskset -c $(COLUMN_CORES)
-COLUMN_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD)) THREADS=$(THREADS)
+COLUMN_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD)) THREADS=$(THREADS) \
+	COLUMN_SDC=$(abspath $(COLUMN_SDC))
 COLUMN_RUN = $(COLUMN_PINNED) $(PNR_RUN)
 
 # The column places the partition of PARTITION_BUILD, which is the release's patch build.
@@ -22,7 +28,7 @@ PARTITION_GDS = $(PARTITION_BUILD)/finish/doppler.gds
 PARTITION_FINAL = $(PARTITION_BUILD)/finish/doppler.v $(PARTITION_BUILD)/finish/doppler.spef
 
 # The column's constraints read the partition's mean clock arrival at each corner.
-COLUMN_CONSTRAINTS = $(COLUMN_SDC) constraints/doppler_column_shift.sdc constraints/doppler_column_reference.tcl \
+COLUMN_CONSTRAINTS = $(COLUMN_SDC) $(COLUMN_SDC_STEM)_shift.sdc constraints/doppler_column_reference.tcl \
 	$(wildcard $(PARTITION_VIEWS)/doppler_*_clock.tcl)
 
 # The grid drop takes the power per instance that the sign-off configuration gives.
@@ -108,14 +114,16 @@ column-clock: $(COLUMN_BUILD)/clock/doppler_column.odb
 
 # PORT TIMING
 # Setup at SS, then hold at FF, each in a session with its own corner.
+COLUMN_REPAIR_ENV = $(if $(COLUMN_SPINE_WIRE_LAYER),SPINE_WIRE_LAYER=$(COLUMN_SPINE_WIRE_LAYER))
 $(COLUMN_BUILD)/repair/inputs.sha256: $(COLUMN_BUILD)/clock/inputs.sha256 FORCE
-	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/repair.tcl $(COLUMN_CONSTRAINTS) "=$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(COLUMN_COMMON) flow/column/repair.tcl $(COLUMN_CONSTRAINTS) "=$(PNR_VERSION)" \
+		$(if $(COLUMN_SPINE_WIRE_LAYER),"=spine wires $(COLUMN_SPINE_WIRE_LAYER)")
 
 $(COLUMN_BUILD)/repair/doppler_column_FF.odb: $(COLUMN_BUILD)/repair/inputs.sha256 $(COLUMN_BUILD)/clock/doppler_column.odb
 	@mkdir -p $(@D)
-	$(COLUMN_ENV) CORNER=SS PREVIOUS=$(COLUMN_BUILD)/clock/doppler_column.odb RESULTS=$(@D) $(COLUMN_RUN) \
+	$(COLUMN_ENV) CORNER=SS PREVIOUS=$(COLUMN_BUILD)/clock/doppler_column.odb RESULTS=$(@D) $(COLUMN_REPAIR_ENV) $(COLUMN_RUN) \
 		flow/column/repair.tcl > $(@D)/log_SS.txt 2>&1 || { tail -30 $(@D)/log_SS.txt; exit 1; }
-	$(COLUMN_ENV) CORNER=FF PREVIOUS=$(@D)/doppler_column_SS.odb RESULTS=$(@D) $(COLUMN_RUN) \
+	$(COLUMN_ENV) CORNER=FF PREVIOUS=$(@D)/doppler_column_SS.odb RESULTS=$(@D) $(COLUMN_REPAIR_ENV) $(COLUMN_RUN) \
 		flow/column/repair.tcl > $(@D)/log_FF.txt 2>&1 || { rm -f $@; tail -30 $(@D)/log_FF.txt; exit 1; }
 	@cat $(@D)/slack_SS.rpt $(@D)/slack_FF.rpt
 
@@ -179,12 +187,14 @@ column-picture: $(COLUMN_BUILD)/finish/doppler_column.odb
 # must end with its count of items and hold no FAIL.
 FLAT_REPORTS = $(COLUMN_BUILD)/flat
 FLAT_ENV = COLUMN_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD))
+FLAT_RUN = $(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl
 
 flat-timing: $(COLUMN_BUILD)/finish/doppler_column.odb
 	@ls $(PARTITION_FINAL) > /dev/null
 	@status=0; \
 	for mode in func shift; do \
-		$(FLAT_ENV) MODE=$$mode REPORTS=$(FLAT_REPORTS) $(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl \
+		$(FLAT_ENV) MODE=$$mode SDC=$(abspath $(COLUMN_SDC_STEM))_$$mode.sdc \
+			PARTITION_SDC=$(abspath $(PARTITION_SDC_STEM))_$$mode.sdc REPORTS=$(FLAT_REPORTS) $(FLAT_RUN) \
 			> $(FLAT_REPORTS)_$$mode.log 2>&1 || status=1; \
 		summary=$(FLAT_REPORTS)/summary_$$mode.rpt; \
 		grep -E '^(PASS|FAIL)' $$summary || { echo "FAIL $$mode: no summary, see $(FLAT_REPORTS)_$$mode.log"; status=1; }; \
@@ -192,27 +202,35 @@ flat-timing: $(COLUMN_BUILD)/finish/doppler_column.odb
 	done; \
 	exit $$status
 
-# The same run must fail on setup with the clk period cut to 700 ps, and on the west stream's
-# inputs with their budget raised from 423 to 500 ps.
+# The same run must fail on setup with the clk period cut, and on the west stream's inputs
+# with their budget raised. The present period and budget are read from the column's
+# constraints; release 1.1 cuts 941 ps to 700 and raises 423 ps to 500.
+FLAT_PERIOD = $(shell sed -n 's/^create_clock -name clk -period \([0-9]*\) .*/\1/p' $(COLUMN_SDC))
+FLAT_STREAM = $(shell sed -n 's/.*-max \[expr {\([0-9]*\) + $$clk_late}\] \[get_ports {s_axis_tdata.*/\1/p' $(COLUMN_SDC))
+FLAT_CUT_PERIOD ?= 700
+FLAT_LATE_STREAM ?= 500
+FLAT_FAILS_ENV = $(FLAT_ENV) MODE=func PARTITION_SDC=$(abspath $(PARTITION_SDC_STEM))_func.sdc
+
 flat-timing-fails: $(COLUMN_BUILD)/finish/doppler_column.odb
 	@ls $(PARTITION_FINAL) > /dev/null
 	@mkdir -p $(FLAT_REPORTS)/cut_period
-	sed 's/-period 941 /-period 700 /' $(COLUMN_SDC) > $(FLAT_REPORTS)/cut_period/func.sdc
+	sed 's/-period $(FLAT_PERIOD) /-period $(FLAT_CUT_PERIOD) /' $(COLUMN_SDC) > $(FLAT_REPORTS)/cut_period/func.sdc
 	cp constraints/doppler_column_reference.tcl $(FLAT_REPORTS)/cut_period/
-	@grep -q -- '-period 700 ' $(FLAT_REPORTS)/cut_period/func.sdc
-	@if $(FLAT_ENV) MODE=func SDC=$(abspath $(FLAT_REPORTS))/cut_period/func.sdc REPORTS=$(FLAT_REPORTS)/cut_period \
-		$(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_REPORTS)/cut_period.log 2>&1; then \
-		echo "FAIL flat timing passed with a 700 ps clk"; exit 1; fi
+	@grep -q -- '-period $(FLAT_CUT_PERIOD) ' $(FLAT_REPORTS)/cut_period/func.sdc
+	@if $(FLAT_FAILS_ENV) SDC=$(abspath $(FLAT_REPORTS))/cut_period/func.sdc REPORTS=$(FLAT_REPORTS)/cut_period \
+		$(FLAT_RUN) > $(FLAT_REPORTS)/cut_period.log 2>&1; then \
+		echo "FAIL flat timing passed with a $(FLAT_CUT_PERIOD) ps clk"; exit 1; fi
 	@grep -E '^FAIL func ss all setup' $(FLAT_REPORTS)/cut_period/summary_func.rpt \
 		|| { echo "FAIL flat timing failed, but not on setup: see $(FLAT_REPORTS)/cut_period.log"; exit 1; }
-	@echo "PASS flat timing catches a 700 ps clk"
+	@echo "PASS flat timing catches a $(FLAT_CUT_PERIOD) ps clk"
 	@mkdir -p $(FLAT_REPORTS)/late_stream
-	sed 's/-max \[expr {423 + $$clk_late}\]/-max [expr {500 + $$clk_late}]/' $(COLUMN_SDC) > $(FLAT_REPORTS)/late_stream/func.sdc
+	sed 's/-max \[expr {$(FLAT_STREAM) + $$clk_late}\]/-max [expr {$(FLAT_LATE_STREAM) + $$clk_late}]/' $(COLUMN_SDC) \
+		> $(FLAT_REPORTS)/late_stream/func.sdc
 	cp constraints/doppler_column_reference.tcl $(FLAT_REPORTS)/late_stream/
-	@grep -q -- '-max \[expr {500 + $$clk_late}\] \[get_ports {s_axis_tdata' $(FLAT_REPORTS)/late_stream/func.sdc
-	@if $(FLAT_ENV) MODE=func SDC=$(abspath $(FLAT_REPORTS))/late_stream/func.sdc REPORTS=$(FLAT_REPORTS)/late_stream \
-		$(COLUMN_PINNED) $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_REPORTS)/late_stream.log 2>&1; then \
-		echo "FAIL flat timing passed with the west stream arriving 500 ps after the edge"; exit 1; fi
+	@grep -q -- '-max \[expr {$(FLAT_LATE_STREAM) + $$clk_late}\] \[get_ports {s_axis_tdata' $(FLAT_REPORTS)/late_stream/func.sdc
+	@if $(FLAT_FAILS_ENV) SDC=$(abspath $(FLAT_REPORTS))/late_stream/func.sdc REPORTS=$(FLAT_REPORTS)/late_stream \
+		$(FLAT_RUN) > $(FLAT_REPORTS)/late_stream.log 2>&1; then \
+		echo "FAIL flat timing passed with the west stream arriving $(FLAT_LATE_STREAM) ps after the edge"; exit 1; fi
 	@grep -E '^FAIL func ss stream_in setup' $(FLAT_REPORTS)/late_stream/summary_func.rpt \
 		|| { echo "FAIL flat timing failed, but not on the west stream: see $(FLAT_REPORTS)/late_stream.log"; exit 1; }
-	@echo "PASS flat timing catches a west stream budget of 500 ps against 423"
+	@echo "PASS flat timing catches a west stream budget of $(FLAT_LATE_STREAM) ps against $(FLAT_STREAM)"

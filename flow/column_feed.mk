@@ -1,4 +1,4 @@
-FEED_BUILD = build/colfeed
+FEED_BUILD ?= build/colfeed
 FEED_CORES ?= 11-14
 FEED_THREADS ?= 4
 # Sources at the SS supply, as for the finish stage's bumps
@@ -6,7 +6,7 @@ FEED_VOLTS = 0.63
 FEED_REQUIRED_ROWS = 2
 FEED_INPUTS = $(FEED_BUILD)/input
 FEED_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD)) THREADS=$(THREADS) \
-	PARTITION_POWER_MW=$(PARTITION_POWER_MW) FEED_VOLTS=$(FEED_VOLTS) \
+	COLUMN_SDC=$(abspath $(COLUMN_SDC)) PARTITION_POWER_MW=$(PARTITION_POWER_MW) FEED_VOLTS=$(FEED_VOLTS) \
 	DESIGN_DB=$(abspath $(FEED_INPUTS))/doppler_column.odb DESIGN_SPEF=$(abspath $(FEED_INPUTS))/doppler_column.spef
 FEED_RUN = taskset -c $(FEED_CORES) $(PNR_RUN)
 

@@ -1,11 +1,11 @@
-# Run as: MODE=func|shift COLUMN_DIR=DIR PARTITION_DIR=DIR REPORTS=DIR [SDC=FILE] openroad -exit scripts/flat_timing.tcl
+# Run as: MODE=func|shift COLUMN_DIR=DIR PARTITION_DIR=DIR REPORTS=DIR [SDC=FILE] [PARTITION_SDC=FILE] openroad -exit scripts/flat_timing.tcl
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set mode $env(MODE)
 set reports $env(REPORTS)
 set column_dir $env(COLUMN_DIR)
 set partition_dir $env(PARTITION_DIR)
 set column_sdc [expr {[info exists env(SDC)] ? $env(SDC) : "$project_dir/constraints/doppler_column_$mode.sdc"}]
-set partition_sdc $project_dir/constraints/doppler_$mode.sdc
+set partition_sdc [expr {[info exists env(PARTITION_SDC)] ? $env(PARTITION_SDC) : "$project_dir/constraints/doppler_$mode.sdc"}]
 file mkdir $reports
 set summary [open $reports/summary_$mode.rpt w]
 set items 0

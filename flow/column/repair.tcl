@@ -10,6 +10,13 @@ set ::column_corner $tag
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# The spines end on the instances' clock pins, so their wires are estimated as signal wires,
+# at about twice their routed delay on M6 and M7. At FF that doubles the spread between the
+# spine's branches, which hold repair then pads in every port path. A column built with
+# SPINE_WIRE_LAYER estimates signal wires on that layer in its hold session: the spines come
+# within a few picoseconds of routed, and the short channel wires read faster, which is the
+# cautious side for hold.
+if {[info exists env(SPINE_WIRE_LAYER)] && $tag eq "FF"} { set_wire_rc -signal -layer $env(SPINE_WIRE_LAYER) }
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -8,7 +8,7 @@ set partition_dir [expr {[info exists env(PARTITION_DIR)] ? $env(PARTITION_DIR) 
 # The partition's abstract without its M9 blockage, whose M9 holds nothing but the supply
 # straps that the column's straps lie on. The flow makes it from the partition's own.
 set partition_lef $build_dir/abstract/doppler.lef
-set func_sdc $project_dir/constraints/doppler_column_func.sdc
+set func_sdc [expr {[info exists env(COLUMN_SDC)] ? $env(COLUMN_SDC) : "$project_dir/constraints/doppler_column_func.sdc"}]
 set copies 8
 set channel_width 8.208       ;# 19 steps of 0.432 um
 set end_height 4.32           ;# 16 rows
