@@ -93,7 +93,7 @@ views: $(BUILD)/views/doppler_ss.lib $(BUILD)/views/doppler_tt.lib $(BUILD)/view
 # OWN CHECKS
 # Each check prints a PASS or FAIL line per item; all of them run before the target fails.
 FINAL = $(BUILD)/finish
-OWN_CHECKS = PINNED="$(PINNED)" scripts/own_checks.sh $(BUILD)
+OWN_CHECKS = PINNED="$(PINNED)" SDC_PREFIX=$(SDC_PREFIX) scripts/own_checks.sh $(BUILD)
 
 own-checks: $(FINAL)/doppler.odb views
 	@$(OWN_CHECKS) clock-tree cells views

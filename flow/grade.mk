@@ -16,7 +16,7 @@ ECO_SCRIPT = flow/grade.tcl
 ECO_HOOK = grade
 ECO_FROM = $(BUILD)/released/doppler.odb
 ECO_FROM_STAMP = $(BUILD)/released/inputs.sha256
-HANDOFF_SDC_SOURCE = constraints/doppler_1200_
+SDC_PREFIX = constraints/doppler_1200_
 
 $(BUILD)/released/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -27,7 +27,7 @@ $(BUILD)/released/doppler.odb: $(BUILD)/released/inputs.sha256
 	cp $(GRADE_FROM)/eco/doppler.odb $@
 endif
 
-.PHONY: grade grade-source grade-equivalence
+.PHONY: grade grade-source grade-equivalence grade-checks
 
 # DESIGN DESCRIPTION
 # Release 1.1's patched copy, with clk at 833 ps and the grade's constraints.
@@ -55,3 +55,7 @@ grade-equivalence: $(GRADE_BUILD)/finish/doppler.odb
 		$(GRADE_FROM)/synth/stages $(GRADE_RTL) > $(GRADE_BUILD)/equivalence-routed.log 2>&1 \
 		|| { tail -20 $(GRADE_BUILD)/equivalence-routed.log; exit 1; }
 	@tail -1 $(GRADE_BUILD)/equivalence-routed.log
+
+# Own checks, scan shift and reset X of the grade's routed block
+grade-checks:
+	$(GRADE_MAKE) own-checks scan-shift reset-xcheck

@@ -9,13 +9,19 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES) doppler_pins.csv check
 
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_PATCH ?=
+HANDOFF_GRADE ?=
 
-.PHONY: handoff handoff-1.0 handoff-build handoff-cases
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-build handoff-cases
 
 # RELEASES
-# Release 1.1 is the patch build of RELEASE_PATCH; release 1.0's views stay buildable from the
-# released build.
+# Release 1.2 is the 1.2 GHz grade, closed from release 1.1, whose abstract and pin order it
+# must equal. Release 1.1 is the patch build of RELEASE_PATCH, and release 1.0's views stay
+# buildable from the released build.
 handoff:
+	$(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RELEASED=$(GRADE_FROM) HANDOFF_RELEASE=1.2 \
+		HANDOFF_PATCH=release-1.1 HANDOFF_GRADE=doppler_1200 handoff-build
+
+handoff-1.1:
 	$(MAKE) --no-print-directory BUILD=$(PARTITION_BUILD) PATCH=$(RELEASE_PATCH) HANDOFF_RELEASE=1.1 \
 		HANDOFF_PATCH=$(RELEASE_PATCH) handoff-build
 
@@ -57,14 +63,14 @@ $(HANDOFF_SPEF) &: $(FINAL)/doppler.odb scripts/handoff_spef.tcl
 		> $(HANDOFF_WORK)/spef.log 2>&1 || { rm -f $(HANDOFF_SPEF); tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
 
 # CONSTRAINTS
-$(HANDOFF)/doppler_%.sdc: constraints/doppler_%.sdc $(HANDOFF)/doppler.v $(HANDOFF_SPEF) scripts/handoff_sdc.tcl
+$(HANDOFF)/doppler_%.sdc: $(SDC_PREFIX)%.sdc $(HANDOFF)/doppler.v $(HANDOFF_SPEF) scripts/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	CORNERS="$(HANDOFF_CORNERS)" KIND=source SDC=$< NETLIST=$(HANDOFF)/doppler.v SPEF_DIR=$(HANDOFF) OUT=$@ \
 		$(PINNED) sta -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 		|| { rm -f $@; tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
 # Each report is kept only when its check passes.
-SDC_CHECK = $(PINNED) python3 scripts/handoff_sdc_check.py
+SDC_CHECK = SDC_PREFIX=$(SDC_PREFIX) $(PINNED) python3 scripts/handoff_sdc_check.py
 $(HANDOFF)/sdc_readback.rpt: $(HANDOFF_SDC) scripts/handoff_sdc_check.py scripts/handoff_sdc.tcl
 	$(SDC_CHECK) $(HANDOFF_WORK)/readback $(HANDOFF)/doppler.v $(HANDOFF) $(HANDOFF) | tee $(HANDOFF_WORK)/sdc_readback.rpt
 	mv $(HANDOFF_WORK)/sdc_readback.rpt $@
@@ -89,7 +95,7 @@ $(RELEASED_PINS): $(PINS) $(RELEASED)/finish/doppler.def scripts/handoff_pins.py
 	python3 scripts/handoff_pins.py $(PINS) $(RELEASED)/finish/doppler.def $@
 
 $(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py $(if $(HANDOFF_PATCH),$(RELEASED_PINS))
-	python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
+	SDC_PREFIX=$(SDC_PREFIX) HANDOFF_GRADE=$(HANDOFF_GRADE) python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
 		$(if $(HANDOFF_PATCH),$(HANDOFF_PATCH) $(RELEASED)/views/doppler.lef $(RELEASED_PINS))
 
 # BAD INPUTS

@@ -7,8 +7,8 @@ PATCH_BUILD_MAKE = $(PATCH_MAKE) BUILD=$(PARTITION_BUILD) SIMCHECK_DIR=$(PARTITI
 .PHONY: signoff signoff-checks
 
 # OWN CHECKS
-# Release 1.0's own checks, those of the patch build and the column's, each with its log
-# under $(SIGNOFF_LOGS). Every check runs when another fails.
+# Release 1.0's own checks, those of the patch build, the grade and both columns, each with
+# its log under $(SIGNOFF_LOGS). Every check runs when another fails.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
@@ -28,25 +28,41 @@ signoff-checks:
 	check patch-equivalence $(PATCH_MAKE) eco-equivalence; \
 	check patch-equivalence-fails $(PATCH_MAKE) eco-equivalence-fails; \
 	check patch-bench-fails $(PATCH_MAKE) eco-bench-fails; \
+	check handoff-1.1 $(MAKE) handoff-1.1; \
+	check grade-checks $(MAKE) grade-checks; \
+	check grade-equivalence $(MAKE) grade-equivalence; \
 	check handoff $(MAKE) handoff; \
 	check flat-timing $(MAKE) flat-timing; \
 	check column-feed-rows $(MAKE) column-feed-rows; \
+	check flat-timing-1200 $(MAKE) flat-timing-1200; \
+	check column-feed-rows-1200 $(MAKE) column-feed-rows-1200; \
 	exit $$failed
 
-# SIGN-OFF OF RELEASE 1.1
-# Release 1.0 is built first, then the patch on its routed database, then the column on the
-# patch build: the column reads the partition's GDS, views and parasitics without depending
-# on them. The own checks run beside the partition's and the patch's sign-off. The column's
-# sign-off takes most of the machine and runs last, alone. The target fails at the end when
-# any step failed.
+# SIGN-OFF OF RELEASE 1.2
+# Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade on
+# the patch's, and each column on its partition: a column reads the partition's GDS, views and
+# parasitics without depending on them. The own checks run beside the partitions' sign-off,
+# which run one at a time. The columns' sign-off needs the partitions' reports; the two run
+# side by side, since each spends most of its time in the one DRC job. SIGNOFF_RECORD adds
+# --record to the grade's two runs. The target fails at the end when any step failed.
+SIGNOFF_RECORD ?=
+
 signoff:
 	$(MAKE) finish gds views
 	$(PATCH_MAKE) eco-patch
+	$(MAKE) grade
 	$(MAKE) column
+	$(MAKE) column-1200
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-checks & checks=$$!; \
 	signoff run signoff/doppler.toml --out $(SIGNOFF_OUT)/doppler || status=1; \
 	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
+	signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || status=1; \
 	wait $$checks || status=1; \
-	signoff run signoff/doppler_column.toml --out $(SIGNOFF_OUT)/doppler_column || status=1; \
+	signoff run signoff/doppler_column.toml --out $(SIGNOFF_OUT)/doppler_column > $(SIGNOFF_LOGS)/column.log 2>&1 & first=$$!; \
+	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 \
+		> $(SIGNOFF_LOGS)/column_1200.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(SIGNOFF_LOGS)/column.log $(SIGNOFF_LOGS)/column_1200.log; \
 	exit $$status

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Usage: scripts/handoff_manifest.py write BUILD_DIR HANDOFF_DIR RELEASE [PATCH RELEASED_LEF RELEASED_PINS]
-       scripts/handoff_manifest.py verify HANDOFF_DIR [BUILD_DIR]"""
+       scripts/handoff_manifest.py verify HANDOFF_DIR [BUILD_DIR]
+SDC_PREFIX names the constraints' prefix (constraints/doppler_ by default), and HANDOFF_GRADE
+the grade, if any, whose PATCH argument is then the release that it was closed from."""
 import hashlib
 import json
+import os
 import re
 import subprocess
 import sys
@@ -11,6 +14,8 @@ from pathlib import Path
 MANIFEST = "manifest.json"
 CORNERS = ["ss", "tt", "ff"]
 MODES = ["func", "shift"]
+SDC_SOURCE = os.environ.get("SDC_PREFIX") or "constraints/doppler_"
+GRADE = os.environ.get("HANDOFF_GRADE") or None
 
 
 def digest(path):
@@ -35,7 +40,7 @@ def contents():
         entries += [
             (f"doppler_{corner}.lib", f"views/doppler_{corner}.lib",
              f"timing view at {tag} by flow/views.tcl, from finish/doppler.odb and finish/doppler.spef with "
-             "constraints/doppler_func.sdc less its set_driving_cell and set_case_analysis lines"),
+             f"{SDC_SOURCE}func.sdc less its set_driving_cell and set_case_analysis lines"),
             (f"doppler_{corner}_clock.tcl", f"views/doppler_{corner}_clock.tcl",
              f"mean clock arrival of clk and pclk at the partition's registers at {tag}, from the session of the {tag} view"),
             (f"doppler_{corner}.spef", None,
@@ -43,7 +48,7 @@ def contents():
         ]
     for mode in MODES:
         entries.append((f"doppler_{mode}.sdc", None,
-                        f"constraints/doppler_{mode}.sdc read on doppler.v with the SPEF of SS, TT and FF, the clock tree "
+                        f"{SDC_SOURCE}{mode}.sdc read on doppler.v with the SPEF of SS, TT and FF, the clock tree "
                         "taken as built and the clocks propagated, and written out by OpenSTA's write_sdc (scripts/handoff_sdc.tcl)"))
     entries += [
         ("doppler_pins.csv", None, "pin order and offsets of every signal port, checked against finish/doppler.def by scripts/handoff_pins.py"),
@@ -90,9 +95,12 @@ def write(build, handoff, release, patch=None, released_lef=None, released_pins=
     modified = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     manifest = {"design": "doppler", "release": release, "commit": git("rev-parse", "HEAD").strip(),
                 "modified_files": modified}
-    # A patch keeps the released outline and pins, which the column abuts.
+    # A patch or a grade keeps the released outline and pins, which the column abuts.
     if patch:
-        manifest["patch"] = patch
+        if GRADE:
+            manifest["grade"] = {"name": GRADE, "closed_from": patch}
+        else:
+            manifest["patch"] = patch
         manifest["released"] = {
             "doppler.lef": {"file": str(released_lef), "sha256": digest(released_lef),
                             "equal": digest(released_lef) == hashes["doppler.lef"]},
@@ -101,7 +109,8 @@ def write(build, handoff, release, patch=None, released_lef=None, released_pins=
         }
     manifest.update({"stage_stamps": stamps, "files": files, "notes": notes})
     (handoff / MANIFEST).write_text(json.dumps(manifest, indent=2) + "\n")
-    print(f"manifest: release {release}{f' (patch {patch})' if patch else ''}, {len(files)} files in {handoff / MANIFEST}")
+    label = f" (grade {GRADE}, from {patch})" if GRADE else f" (patch {patch})" if patch else ""
+    print(f"manifest: release {release}{label}, {len(files)} files in {handoff / MANIFEST}")
 
 
 # VERIFICATION

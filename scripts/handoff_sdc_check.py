@@ -23,7 +23,8 @@ work.mkdir(parents=True, exist_ok=True)
 
 
 def session(mode, corners, kind):
-    sdc = Path(f"constraints/doppler_{mode}.sdc") if kind == "source" else resolved[mode]
+    source = os.environ.get("SDC_PREFIX") or "constraints/doppler_"
+    sdc = Path(f"{source}{mode}.sdc") if kind == "source" else resolved[mode]
     log = work / f"{mode}_{'_'.join(corners)}_{kind}.log"
     env = {**os.environ, "CORNERS": " ".join(corners), "KIND": kind, "SDC": str(sdc),
            "NETLIST": str(netlist), "SPEF_DIR": str(spef_dir)}
