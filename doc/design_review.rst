@@ -1,7 +1,7 @@
 Design review
 =============
 
-Two reviews of the plan worked concrete cases through it and reported the
+Three reviews of the plan worked concrete cases through it and reported the
 faults that they could show. The specification was corrected for every
 finding, and each row names the test or run that covers it. The status column
 says whether that test or run has passed on the current design.
@@ -172,3 +172,67 @@ Cases of the second review
        the buffer.
      - bench run ``backpressure``
      - passes
+
+Findings of the review of the 1.2 GHz grade plan
+------------------------------------------------
+
+The third review read the grade's budgets across both levels against release
+1.1's reports. The rows below name the run that covers each finding; the
+figures are those of the release run named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - GR-1
+     - The inside figures left out the 28 ps uncertainty and the column's
+       share of the stream ports, so at 833 ps the partition could pass while
+       flat column timing missed by about 25 ps west and 16 ps east.
+     - high
+     - The partition's constraints keep the share measured on release 1.1
+       (partition slack less flat column slack plus the 70 ps reserve): 478 ps
+       west and 629 ps east.
+     - ``make flat-timing-1200`` at SS and FF, per interface, beside the
+       partition's port slack (back-end notes, section "The 1.2 GHz grade")
+     - passes
+   * - GR-2
+     - On the path from ``m_axis_tready`` to the ``axis_out`` enables every
+       data cell was SLVT but the hold buffer ``hold3185``, so the threshold
+       swap could not give the 17 ps that the port needed.
+     - high
+     - The closure stage removes the buffer when the port's hold at FF, less
+       its delay, stays above 3 ps (21.7 ps less 11.4 ps). The column's hold
+       repair then padded the pin with 53 ps of buffers at SS, because its
+       placement estimate read the spine branches' spread twice as routed;
+       the grade's column estimates the spines on M6, which leaves one buffer.
+       No register clock moved and the RTL is unchanged.
+     - the grade's ECO stage report, ``make flat-timing-1200`` stream_out,
+       and sign-off of both configurations (run record "The 1.2 GHz grade")
+     - passes
+   * - GR-3
+     - Release 1.1 used 53.96% of the outline, 9.2 um2 under 54%, so a fresh
+       implementation at 833 ps could not fit and Vt alone was marginal on
+       the correlator's path.
+     - high
+     - The grade starts from release 1.1's routed database; threshold swaps
+       cost no area, sizing adds no buffers, and the stage prints area and
+       SLVT share after every step.
+     - ``runs/runs.csv`` rows of every grade run; correlator path
+       ``vector_x[38]`` from -70.7 ps to positive (run record)
+     - passes
+   * - GR-4
+     - Two abutted slot halves that each used the 541 ps inside reached about
+       1,026 ps between registers against 795 ps available.
+     - medium
+     - Each slot half is capped at the neighbour's 292 ps less 10 ps of skew,
+       a constraint of 551 ps.
+     - ``make flat-timing-1200``, slot bus of every neighbour pair at SS and
+       FF
+     - passes
+

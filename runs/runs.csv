@@ -1,15 +1,18 @@
-run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2
-001-first-placement,placement,46.0,0,-9.5,0.099,,10277
-002-six-lanes,placement,29.2,0,-10.8,0.100,,11671
-003-first-route,routed,34.7,0,8.7,0,442,11950
-004-column-route,column route (flat timing),12.1,0,5.5,,0,187925
-005-port-buffers,routed,37.6,0,5.2,0,442,11928
-006-grid-and-views,routed,56.7,0,8.7,0,0,11935
-007-signoff,sign-off (partition PASS; column flat),56.7,0,8.7,0,0,11938
-008-frozen-outline,sign-off (partition PASS; column flat),38.0,0,6.1,0,0,11905
-009-column-signoff,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
-010-column-bench,column whole sign-off (flat timing),35.0,0,6.1,,0,194063
-011-column-reference,column whole sign-off (flat timing),21.6,0,6.1,,0,194063
-012-column-drop,column drop study (drop check alone),,,,,,194063
-013-release,release 1.0 (partition PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063
-014-release-1.1,release 1.1 (patch PASS; partition 1.0 PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063
+run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2,slvt_pct,utilization_pct
+001-first-placement,placement,46.0,0,-9.5,0.099,,10277,,
+002-six-lanes,placement,29.2,0,-10.8,0.100,,11671,,
+003-first-route,routed,34.7,0,8.7,0,442,11950,,
+004-column-route,column route (flat timing),12.1,0,5.5,,0,187925,,
+005-port-buffers,routed,37.6,0,5.2,0,442,11928,,
+006-grid-and-views,routed,56.7,0,8.7,0,0,11935,,
+007-signoff,sign-off (partition PASS; column flat),56.7,0,8.7,0,0,11938,,
+008-frozen-outline,sign-off (partition PASS; column flat),38.0,0,6.1,0,0,11905,,
+009-column-signoff,column whole sign-off (flat timing),35.0,0,6.1,,0,194063,,
+010-column-bench,column whole sign-off (flat timing),35.0,0,6.1,,0,194063,,
+011-column-reference,column whole sign-off (flat timing),21.6,0,6.1,,0,194063,,
+012-column-drop,column drop study (drop check alone),,,,,,194063,,
+013-release,release 1.0 (partition PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063,,
+014-release-1.1,release 1.1 (patch PASS; partition 1.0 PASS; column OPEN on sdc; flat timing),21.6,0,6.1,,0,194063,,
+015-grade-start,grade: release 1.1 at 833 ps (routed),-73.0,-16966,6.1,,,11936.8,2.64,53.962
+015-grade-buffers,grade: swap and sizing with buffers (routed),-0.5,-0.5,5.5,,0,11955.1,6.69,54.045
+015-grade,grade: swap sizing useful skew (routed; sign-off +6.0/+5.4),1.7,0,5.5,,0,11937.9,5.99,53.968
