@@ -92,6 +92,34 @@ released, would need cells to be there from the start:
 * a list of the spare cells with their locations
 * a sign-off that checks the base layers against the release
 
+Release 1.2: the 1.2 GHz grade
+------------------------------
+
+Release 1.2 is a second grade of the same block, ``doppler_1200``, with
+``clk`` at 833 ps (1.2 GHz) and release 1.1's function. It has release 1.1's
+outline, pins, pin order, SRAMs and grid, and its abstract and pin order are
+the same files as release 1.1's (the same SHA-256, checked by its manifest),
+so an instance of either grade fits the same column slot and feed points.
+The grade's column, ``doppler_column_1200``, has the same outline, channels and
+ports as the 1.0625 GHz column. The port budgets at its edge are the
+specification's shares of 833 ps:
+
+==================================  ======  =====================  =====================
+Interface                           Clock   At the column (ps)     At the partition (ps)
+==================================  ======  =====================  =====================
+``s_axis_*``                        clk     375                    478
+``m_axis_*``                        clk     542                    629
+``slot_in``, ``slot_out`` (ends)    clk     292                    551
+``apb_*``                           pclk    2000                   2000
+scan chains 0 to 6, ``func``        clk     387                    417
+==================================  ======  =====================  =====================
+
+The stream shares are those that release 1.1 measured between the partition
+and flat column timing ("Back end", section "The 1.2 GHz grade"). Each
+instance draws 58.4 mW with the workload at TT, against 53.1 mW at
+1.0625 GHz. A chip that mixes the grades in one column must clock the column
+at the slower grade's period.
+
 Outline and pins
 ----------------
 
