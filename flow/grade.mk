@@ -27,7 +27,7 @@ $(BUILD)/released/doppler.odb: $(BUILD)/released/inputs.sha256
 	cp $(GRADE_FROM)/eco/doppler.odb $@
 endif
 
-.PHONY: grade grade-source grade-equivalence grade-checks
+.PHONY: grade grade-source grade-equivalence grade-checks grade-picture
 
 # DESIGN DESCRIPTION
 # Release 1.1's patched copy, with clk at 833 ps and the grade's constraints.
@@ -59,3 +59,11 @@ grade-equivalence: $(GRADE_BUILD)/finish/doppler.odb
 # Own checks, scan shift and reset X of the grade's routed block
 grade-checks:
 	$(GRADE_MAKE) own-checks scan-shift reset-xcheck
+
+# Picture of the grade's block: SLVT cells in red, the cells that its stage added in blue
+GRADE_PICTURE_ADDED = $(shell awk '$$2 == "added" {print $$3}' $(GRADE_BUILD)/eco/cells.rpt 2>/dev/null)
+
+grade-picture: $(GRADE_BUILD)/finish/doppler.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/grade_picture.py -rd gds=$(GRADE_BUILD)/finish/doppler.gds \
+		-rd design=$(GRADE_BUILD)/finish/doppler.def -rd added="$(GRADE_PICTURE_ADDED)" \
+		-rd lefs="$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x28.lef" -rd out=$(GRADE_BUILD)/grade.png

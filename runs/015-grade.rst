@@ -23,7 +23,8 @@ swap, sizing, useful skew     +1.7 ps     +5.5 ps     5.99%     53.968%      kep
 
 The swap alone, flops included, took the worst end from -73.0 to -21.3 ps with 873 cells.
 Sizing with buffers reached -0.5 ps but added 181 buffers (18.4 um2) and went over 54%, so
-sizing now adds none. Without buffers the rotator's ``x[17]`` stayed at -5.9 ps on a path of
+sizing now runs without its buffering step (its rebuffering of fanouts still added four
+BUFx3). Without buffers the rotator's ``x[17]`` stayed at -5.9 ps on a path of
 31 SLVT cells whose capture clock arrives 36 ps before its launch clock. Its hold at FF
 (53.3 ps) and the paths that it launches (+21.2 ps) left room for one BUFx2 on its clock
 pin, which closed it. The recovery pass to LVT lowered the worst slack by 0.1 ps and was
@@ -33,8 +34,16 @@ The correlator's path into the vectoring CORDIC went from -70.7 to +12.8 ps at S
 (``vector_x[38]``), the lag multiplier's ``imaginary_product[26]`` from -73.0 to +9.3 ps, the
 cluster's ``power[21]`` from -70.5 to +3.5 ps and the lane multiplier's ``low_low_q[15]``
 from -70.1 to +15.5 ps. The stage changed 1,707 thresholds, resized 126 cells, moved 37 of
-them by legalization, added 5 cells (the skew buffer and four hold buffers), removed one
-(``hold3185``) and rerouted 406 nets without router violations.
+them by legalization, added 5 cells (the skew buffer and four BUFx3 of sizing), removed one
+(``hold3185``) and rerouted 406 nets without router violations. Hold repair found nothing
+to do.
+
+.. image:: 015-grade.png
+   :width: 640
+
+The grade's block (``make grade-picture``): its SLVT cells in red, the SRAMs in grey and the
+five added cells in blue (four of the 3,151 SLVT cells are among them). Most SLVT cells sit in the east, in the rotator and the
+correlator's CORDIC, and along the multipliers' product rows.
 
 The partition's sign-off of this build passed every check but the record (no row yet):
 setup +6.0 ps at SS, hold +5.4 ps at FF, 58.35 mW, bench 16 of 16.
