@@ -41,10 +41,11 @@ signoff-checks:
 # SIGN-OFF OF RELEASE 1.2
 # Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade on
 # the patch's, and each column on its partition: a column reads the partition's GDS, views and
-# parasitics without depending on them. The own checks run beside the partitions' sign-off,
-# which run one at a time. The columns' sign-off needs the partitions' reports; the two run
-# side by side, since each spends most of its time in the one DRC job. SIGNOFF_RECORD adds
-# --record to the grade's two runs. The target fails at the end when any step failed.
+# parasitics without depending on them. The own checks run beside the partitions' sign-off.
+# Every sign-off run takes most of the machine's memory, so they run one at a time: two
+# columns side by side with a partition run went out of memory in the release run of 1.2.
+# The columns' runs need the partitions' reports and come last. SIGNOFF_RECORD adds --record
+# to the grade's two runs. The target fails at the end when any step failed.
 SIGNOFF_RECORD ?=
 
 signoff:
@@ -59,10 +60,6 @@ signoff:
 	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
 	signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || status=1; \
 	wait $$checks || status=1; \
-	signoff run signoff/doppler_column.toml --out $(SIGNOFF_OUT)/doppler_column > $(SIGNOFF_LOGS)/column.log 2>&1 & first=$$!; \
-	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 \
-		> $(SIGNOFF_LOGS)/column_1200.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(SIGNOFF_LOGS)/column.log $(SIGNOFF_LOGS)/column_1200.log; \
+	signoff run signoff/doppler_column.toml --out $(SIGNOFF_OUT)/doppler_column || status=1; \
+	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
 	exit $$status
