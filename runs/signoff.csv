@@ -29,6 +29,21 @@ doppler-eco-ro_write_error,setup_slack_ns,0.037833
 doppler-eco-ro_write_error,synth_cells,48788
 doppler-eco-ro_write_error,timed_endpoints,31608
 doppler-eco-ro_write_error,wire_length_um,294034
+doppler_1200,bench_group_cycles,512.87
+doppler_1200,bench_profile_cycles,5641.56
+doppler_1200,cell_area_um2,7543.78
+doppler_1200,core_area_um2,22120.5
+doppler_1200,die_area_um2,22120.5
+doppler_1200,excepted_endpoints,536
+doppler_1200,exceptions,16
+doppler_1200,hold_slack_ns,0.005401
+doppler_1200,max_delays_ns,0.833
+doppler_1200,period_ns,0.833
+doppler_1200,power_mw,58.3517
+doppler_1200,setup_slack_ns,0.006031
+doppler_1200,synth_cells,48788
+doppler_1200,timed_endpoints,31608
+doppler_1200,wire_length_um,294101
 doppler_column,cell_area_um2,270.051
 doppler_column,core_area_um2,194063
 doppler_column,die_area_um2,194063
@@ -42,3 +57,16 @@ doppler_column,setup_slack_ns,0.031611
 doppler_column,synth_cells,0
 doppler_column,timed_endpoints,4112
 doppler_column,wire_length_um,56386.3
+doppler_column_1200,cell_area_um2,221.514
+doppler_column_1200,core_area_um2,194063
+doppler_column_1200,die_area_um2,194063
+doppler_column_1200,excepted_endpoints,64
+doppler_column_1200,exceptions,6
+doppler_column_1200,hold_slack_ns,0.006965
+doppler_column_1200,max_delays_ns,0.833
+doppler_column_1200,period_ns,0.833
+doppler_column_1200,power_mw,467.535
+doppler_column_1200,setup_slack_ns,0.020898
+doppler_column_1200,synth_cells,0
+doppler_column_1200,timed_endpoints,4112
+doppler_column_1200,wire_length_um,56198.3
