@@ -14,7 +14,7 @@ the kernel stopped the ``--release`` run ten minutes in, a Verilator build of th
 column's bench (its bench check then ERROR) and a process of release 1.1's column (its
 mutants check ERROR). All three were stopped, and on the same build folder the grade
 column's run (``--record``), the grade's ``--release`` run and release 1.1's column run were
-made again one at a time, from @@COLTIMES@@. ``make signoff`` now runs them one at a time
+made again one at a time, from 06:51 to 08:26 UTC (40, 15 and 40 min). ``make signoff`` now runs them one at a time
 (commit 57a0792 and later).
 
 Verdicts
@@ -28,7 +28,9 @@ From ``make signoff``::
 
 From the runs made one at a time::
 
-@@COLVERDICTS@@
+    SIGNOFF OPEN doppler_column_1200 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, sdc; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    SIGNOFF PASS doppler_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults   (with --release)
+    SIGNOFF OPEN doppler_column (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, goals, faults
 
 Release 1.0's final DEF is ``ed0959b318c0…`` again, the patch build's GDS ``1a6c5c31ecaa…``
 and release 1.1's column DEF ``10082d9f3003…``, as in run 014. The grade's final DEF
@@ -105,7 +107,7 @@ Power with the workload at TT       53.12 mW                   58.35 mW
 Leakage at TT                       0.972 mW                   0.988 mW
 Insertion, skew at SS (own check)   249.9 ps, 25.8 ps          253.1 ps, 29.1 ps
 IR drop, partition (worst rail)     0.574%                     0.617%
-IR drop, column (sign-off)          @@DROP11@@                 0.343%, 0.227%
+IR drop, column (sign-off)          0.322%, 0.197%             0.343%, 0.227%
 Column flat timing, SS setup        +21.6 ps                   +0.4 ps
 Column flat timing, FF hold         +6.1 ps                    +5.5 ps
 ==================================  =========================  =========================
@@ -123,6 +125,6 @@ What failed or stayed open
 - ``doppler_column`` is open on its sdc ``tool:`` row, as in run 014.
 - The grade column's port slack at sign-off is +20.9 ps of setup (``m_axis_tready[1]``) and
   +7.0 ps of hold; its ``min_period`` item passes with 1.7 ps on ``u_carrier_0/clk``.
-- Not run: CI on the release commit ran before it, on commit 807aa87 (16 of 16 steps,
-  995 s); the commits up to 6c241ae changed only open-item rows, documents and the
-  tools notes.
+- CI did not run on the release commit itself: it passed on clean clones of 807aa87 (16 of
+  16 steps, 995 s), whose successors up to 6c241ae change only open-item rows, documents
+  and the tools notes, and of 18517fe (16 of 16, 799 s), after the release run.

@@ -16,3 +16,4 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2,slvt_p
 015-grade-start,grade: release 1.1 at 833 ps (routed),-73.0,-16966,6.1,,,11936.8,2.64,53.962
 015-grade-buffers,grade: swap and sizing with buffers (routed),-0.5,-0.5,5.5,,0,11955.1,6.69,54.045
 015-grade,grade: swap sizing useful skew (routed; sign-off +6.0/+5.4),1.7,0,5.5,,0,11937.9,5.99,53.968
+016-release-1.2,release 1.2 (grade PASS also --release; 1.0 and patch PASS; columns OPEN: sdc; grade column also bench rows),0.4,0,5.5,,0,194063,6.0,53.968
