@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 CI_OUT = build/ci
 
-.PHONY: ci check-tools signoff-function patch-bench patch-bench-fails unit-tests lanes-test model-check
+.PHONY: ci check-tools signoff-function patch-bench patch-bench-fails patch-column-bench-fails unit-tests lanes-test model-check
 
 ci:
 	bash scripts/ci.sh
@@ -22,6 +22,9 @@ patch-bench:
 
 patch-bench-fails:
 	$(MAKE) --no-print-directory eco-bench-fails PATCH=$(RELEASE_PATCH)
+
+patch-column-bench-fails:
+	$(MAKE) --no-print-directory eco-column-bench-fails PATCH=$(RELEASE_PATCH)
 
 unit-tests:
 	SIM="$(SIM)" sh tests/unit/run.sh

@@ -39,7 +39,8 @@ resized cell, gets a copy of the released sources.
 Target (with ``PATCH=NAME``)       What it does
 =================================  ================================================================
 ``make eco-source``                the patched copy of the sources, its cases and its design
-                                   description, in ``source/``
+                                   descriptions (the partition's and the column's), in
+                                   ``source/``
 ``make eco-synth``                 ``eco-source``, then synthesis of the patched RTL into
                                    ``synth/doppler.v``
 ``make eco-patch``                 ``eco-synth``, then the ECO stage, finish, GDS and views
@@ -53,6 +54,9 @@ Target (with ``PATCH=NAME``)       What it does
 ``make eco-bench-fails``           the patched copy's bench on release 1.0's RTL, in the runs
                                    of ``BENCH_FAILS_NAME``, which passes only when each run
                                    fails with its expected line
+``make eco-column-bench-fails``    the patched copy's column bench on release 1.0's RTL and
+                                   column top, in the runs of ``COLUMN_BENCH_FAILS_NAME``, in the
+                                   same form
 ``make eco-picture``               ``patch.png`` of the patched area, with the cells whose names
                                    begin with ``NAME_`` in red, over ``PICTURE_WINDOW_NAME``
 =================================  ================================================================
@@ -160,15 +164,16 @@ registers are ``ID``, ``TRACK_LIVE``, ``DOPPLER_VALID``, ``POSITION_VALID``,
 ``PROFILE_COUNT`` and every ``DOPPLER[i]`` and ``STEP[i]``. Everything else on the APB port
 behaves as in release 1.0 ("Doppler estimator macro: interface", section "APB").
 
-================  ==============================================================================
-File              Content
-================  ==============================================================================
-``rtl.patch``     a ``read_only`` decode in the register file, and
-                  ``response_error <= !listed || (access_write && read_only)``
-``bench.patch``   the bench of the patched copy
-``model.patch``   the model of the patched copy
-``patch.tcl``     the same change in a copy of the released routed database
-================  ==============================================================================
+======================  ========================================================================
+File                    Content
+======================  ========================================================================
+``rtl.patch``           a ``read_only`` decode in the register file, and
+                        ``response_error <= !listed || (access_write && read_only)``
+``bench.patch``         the bench of the patched copy
+``column_bench.patch``  the column's bench of the patched copy (below)
+``model.patch``         the model of the patched copy
+``patch.tcl``           the same change in a copy of the released routed database
+======================  ========================================================================
 
 ``patch.tcl`` finds the register file's error flop (``u_reg_file.response_error``) and the QN
 nets of ``pending``, ``access_write`` and ``access_address[9:0]`` by query. The address is
@@ -213,6 +218,40 @@ extraction::
 
 The patched LEF abstract has the same SHA-256 as release 1.0's, and the patched layout's
 final netlist is proved equivalent to the patched RTL.
+
+The column's bench
+~~~~~~~~~~~~~~~~~~
+
+A column places the patched partition, so its bench must expect the patched function.
+``column_bench.patch`` (54 lines) changes ``tb/doppler_column_tb.sv`` in the patched copy only;
+the released bench stays as it is. It changes what follows from the new write rule and
+nothing else:
+
+* ``read_only`` and ``refused`` decode the read-only words as the partition's bench does, and
+  an access clear of resets must end with ``apb_pslverr`` equal to ``refused`` (before: set
+  only for an unlisted address). The message gives the value expected.
+* A write to a read-only register that is refused near a reset may return the register's value
+  on ``prdata``, since the register file refuses it and not the reset; only a refusal by the
+  reset is still held to 0.
+* The cases are read from the folder that ``+cases=`` names, so that the column plays the
+  patched model's cases, where the ``registers``, ``clusters`` and ``resets`` cases write to
+  the read-only registers and read back that nothing changed; without it they are read from
+  ``tests/cases`` as before.
+
+No run, case, check or length is removed or shortened, and the run list is the released
+column's. Both columns' design descriptions are the patched copy's: ``doppler_column``
+(release 1.1) and ``doppler_column_1200`` (release 1.2) name the patched partition RTL, the
+patched column bench and the patched cases. Until release 1.2.1 the column's description named
+release 1.0's RTL and bench, so its bench, gate-level runs, coverage and mutants in runs 014
+and 016 checked release 1.0's write rule, not the function of the layout they signed off
+(design review, section "Faults found after release").
+
+``make eco-column-bench-fails`` runs the patched column bench on release 1.0's RTL in three
+runs; each must fail with its expected line::
+
+    PASS column registers: caught, ERROR at 6561.337 ns, cycle 6920: u_carrier_0: APB write of 0x000 ended with pslverr 0, expected 1
+    PASS column clusters: caught, ERROR at 5917.337 ns, cycle 6235: u_carrier_4: APB write of 0x02c ended with pslverr 0, expected 1
+    PASS column resets: caught, ERROR at 14407.647 ns, cycle 15258: u_carrier_6: APB write of 0x02c ended with pslverr 0, expected 1
 
 Targets of ro_write_error
 -------------------------

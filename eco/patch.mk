@@ -23,10 +23,13 @@ endif
 endif
 
 # PATCHED SOURCES
-# The released RTL, bench, model, cases and design description are copied, and the patch
+# The released RTL, benches, model, cases and design descriptions are copied, and the patch
 # folder's *.patch files, if any, are applied to the copy in name order. The copy's model then writes
-# its cases again, and its design description names the copied files and cases.
+# its cases again, and the partition's and the column's design descriptions name the copied
+# files, benches and cases. A column places the patched partition, so its description is the
+# copy's ("flow/column.mk").
 PATCH_SOURCE = $(PATCH_BUILD)/source
+PATCH_COLUMN_DESIGN = $(PATCH_SOURCE)/designs/doppler_column.json
 PATCH_DIFFS = $(sort $(wildcard $(PATCH_DIR)/$(PATCH)/*.patch))
 PATCH_SOURCE_DIRS = rtl tb model tests designs
 PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(RTL_FILES))
@@ -45,13 +48,16 @@ $(PATCH_SOURCE)/designs/$(DESIGN).json: $(PATCH_SOURCE)/inputs.sha256
 	python3 $(PATCH_SOURCE)/copy/model/make_cases.py --check >> $(PATCH_SOURCE)/cases.log 2>&1 || { cat $(PATCH_SOURCE)/cases.log; exit 1; }
 	cd $(PATCH_SOURCE) && rm -rf $(PATCH_SOURCE_DIRS) copy/build && mv copy/* . && rmdir copy
 	python3 -c 'import json, sys; \
-		prefix = sys.argv[2] + "/"; design = json.load(open(sys.argv[1])); \
+		prefix = sys.argv[1] + "/"; \
 		move = lambda paths: [prefix + path for path in paths]; \
-		design["files"] = move(design["files"]); design["inc"] = move(design.get("inc", [])); \
-		bench = design["bench"]; \
-		[bench.__setitem__(key, move(bench[key])) for key in ("files", "inc", "data") if key in bench]; \
-		bench["plusargs"] = [run + " +cases=" + prefix + "tests/cases" for run in bench["plusargs"]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(PATCH_SOURCE)
+		designs = [(path, json.load(open(path))) for path in sys.argv[2:]]; \
+		[design.update(files=move(design["files"]), inc=move(design.get("inc", []))) for path, design in designs]; \
+		[[design["bench"].__setitem__(key, move(design["bench"][key])) for key in ("files", "inc", "data") \
+			if key in design["bench"]] for path, design in designs]; \
+		[design["bench"].update(plusargs=[run + " +cases=" + prefix + "tests/cases" for run in design["bench"]["plusargs"]]) \
+			for path, design in designs]; \
+		[json.dump(design, open(path, "w"), indent=2) for path, design in designs]' \
+		$(PATCH_SOURCE) $@ $(PATCH_COLUMN_DESIGN)
 
 eco-source: $(PATCH_SOURCE)/designs/$(DESIGN).json
 
@@ -107,6 +113,28 @@ eco-bench-fails: eco-source
 		grep -q '^BENCH FAIL' $$log || { echo "FAIL $$name: the run did not fail on the released RTL, see $$log"; exit 1; }; \
 		caught=$$(grep -F -m1 -- "$$line" $$log) || { echo "FAIL $$name: no line '$$line' in $$log"; exit 1; }; \
 		echo "PASS $$name: caught, $$caught"; \
+	done
+
+# The patched column bench and cases on the released RTL, the column's top included, in the
+# same form: each run listed for the patch passes here only if it fails with the line given.
+COLUMN_BENCH_FAILS_ro_write_error = \
+	'registers|+test=registers +seed=2|u_carrier_0: APB write of 0x000 ended with pslverr 0, expected 1' \
+	'clusters|+test=clusters +seed=4 +one_copy|u_carrier_4: APB write of 0x02c ended with pslverr 0, expected 1' \
+	'resets|+test=resets +seed=6 +test_mode +one_copy|u_carrier_6: APB write of 0x02c ended with pslverr 0, expected 1'
+RELEASED_COLUMN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/doppler_column.json"))["files"]))')
+
+.PHONY: eco-column-bench-fails
+eco-column-bench-fails: eco-source
+	@test -n "$(COLUMN_BENCH_FAILS_$(PATCH))" || { echo "FAIL no column bench runs are listed for $(PATCH)"; exit 1; }
+	@mkdir -p $(PATCH_BENCH_FAILS)
+	@printf '%s\n' $(COLUMN_BENCH_FAILS_$(PATCH)) | while IFS='|' read -r name plusargs line; do \
+		log=$(PATCH_BENCH_FAILS)/column-$$name.log; \
+		$(SIM_RTL_RUN) doppler_column_tb tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x64.v \
+			tests/models/fakeram7_64x28.v $(RELEASED_COLUMN_RTL) $(PATCH_SOURCE)/tb/doppler_column_tb.sv \
+			$$plusargs +cases=$(PATCH_SOURCE)/tests/cases > $$log 2>&1; \
+		grep -q '^BENCH FAIL' $$log || { echo "FAIL column $$name: the run did not fail on the released RTL, see $$log"; exit 1; }; \
+		caught=$$(grep -F -m1 -- "$$line" $$log) || { echo "FAIL column $$name: no line '$$line' in $$log"; exit 1; }; \
+		echo "PASS column $$name: caught, $$caught"; \
 	done
 
 # Picture of the patched area, with the added cells in red and the cells named in

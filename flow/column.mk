@@ -6,7 +6,7 @@ COLUMN_BUILD ?= build/doppler_column
 COLUMN_SDC_STEM ?= constraints/doppler_column
 PARTITION_SDC_STEM ?= constraints/doppler
 COLUMN_CONFIG ?= signoff/doppler_column.toml
-COLUMN_DESIGN ?= designs/doppler_column.json
+COLUMN_DESIGN ?= $(RELEASE_COLUMN_DESIGN)
 COLUMN_SDC = $(COLUMN_SDC_STEM)_func.sdc
 COLUMN_PLATFORM = $(FLOW_HOME)/platforms/asap7
 COLUMN_KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
@@ -17,6 +17,14 @@ COLUMN_PINNED = taskset -c $(COLUMN_CORES)
 COLUMN_ENV = BUILD_DIR=$(abspath $(COLUMN_BUILD)) PARTITION_DIR=$(abspath $(PARTITION_BUILD)) THREADS=$(THREADS) \
 	COLUMN_SDC=$(abspath $(COLUMN_SDC))
 COLUMN_RUN = $(COLUMN_PINNED) $(PNR_RUN)
+
+# The column's design description is that of the release's patched copy: it names the
+# patched partition RTL and the patched column bench ("eco/patch.mk"), which make writes here
+# and never commits.
+RELEASE_COLUMN_DESIGN = build/doppler-eco/$(RELEASE_PATCH)/source/designs/doppler_column.json
+
+$(RELEASE_COLUMN_DESIGN): FORCE
+	@$(MAKE) --no-print-directory eco-source PATCH=$(RELEASE_PATCH)
 
 # The column places the partition of PARTITION_BUILD, which is the release's patch build.
 # Its views, GDS and parasitics are read here and never made: they enter the content stamps,
@@ -41,7 +49,7 @@ PARTITION_POWER_MW := $(shell python3 -c 'import tomllib; \
 column: column-gds column-picture
 
 # SYNTHESIS
-$(COLUMN_BUILD)/synth/inputs.sha256: FORCE
+$(COLUMN_BUILD)/synth/inputs.sha256: $(COLUMN_DESIGN) FORCE
 	@$(STAMP) $@ $(COLUMN_RTL) $(COLUMN_CONSTRAINTS) tools/synth_column.tcl $(PARTITION_LIB) "=$(SYNTH_VERSION)"
 
 $(COLUMN_BUILD)/synth/doppler_column.v: $(COLUMN_BUILD)/synth/inputs.sha256

@@ -21,25 +21,20 @@ COLUMN_1200_MAKE = $(MAKE) --no-print-directory COLUMN_BUILD=$(COLUMN_1200_BUILD
 	column-feed-rows-1200
 
 # DESIGN DESCRIPTION
-# The grade's function is release 1.1's, so the partition's files are those of the patched
-# copy ("make eco-source PATCH=ro_write_error"), which is read here and never made. The
-# column's top and bench stay in rtl/ and tb/.
-$(COLUMN_1200_DESIGN): designs/doppler_column.json $(wildcard $(COLUMN_1200_SOURCE)/designs/doppler.json) \
-		flow/column_1200.mk
-	@test -f $(COLUMN_1200_SOURCE)/designs/doppler.json \
-		|| { echo "no patched copy in $(COLUMN_1200_SOURCE): run make eco-source PATCH=$(RELEASE_PATCH)"; exit 1; }
+# The grade's function is release 1.1's, so its column's description is that of the patched
+# copy ("make eco-source PATCH=ro_write_error"), which names the patched partition RTL and the
+# patched column bench; only the clock's period and the constraints change here.
+$(COLUMN_1200_DESIGN): $(RELEASE_COLUMN_DESIGN) flow/column_1200.mk
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; \
 		column = json.load(open(sys.argv[1])); patched = json.load(open(sys.argv[2]))["files"]; \
-		prefix = sys.argv[3] + "/"; period = float(sys.argv[5]); \
-		column["files"] = [prefix + path if prefix + path in patched else path for path in column["files"]]; \
+		period = float(sys.argv[4]); \
 		missing = [path for path in patched if path not in column["files"]]; \
 		missing and sys.exit("patched files not in the column: " + " ".join(missing)); \
 		[clock.update(period_ns=period, target_ns=period) for clock in column["clocks"] if clock["port"] == "clk"]; \
 		column["flow"]["sdc"] = ["constraints/doppler_column_1200_func.sdc"]; \
-		json.dump(column, open(sys.argv[4], "w"), indent=2)' \
-		designs/doppler_column.json $(COLUMN_1200_SOURCE)/designs/doppler.json $(COLUMN_1200_SOURCE) $@ \
-		$(COLUMN_1200_PERIOD_NS)
+		json.dump(column, open(sys.argv[3], "w"), indent=2)' \
+		$(RELEASE_COLUMN_DESIGN) $(COLUMN_1200_SOURCE)/designs/doppler.json $@ $(COLUMN_1200_PERIOD_NS)
 
 column-1200-design: $(COLUMN_1200_DESIGN)
 

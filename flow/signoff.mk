@@ -28,6 +28,7 @@ signoff-checks:
 	check patch-equivalence $(PATCH_MAKE) eco-equivalence; \
 	check patch-equivalence-fails $(PATCH_MAKE) eco-equivalence-fails; \
 	check patch-bench-fails $(PATCH_MAKE) eco-bench-fails; \
+	check patch-column-bench-fails $(PATCH_MAKE) eco-column-bench-fails; \
 	check handoff-1.1 $(MAKE) handoff-1.1; \
 	check grade-checks $(MAKE) grade-checks; \
 	check grade-equivalence $(MAKE) grade-equivalence; \

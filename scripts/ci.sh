@@ -38,6 +38,7 @@ step lane-count make lanes-test
 # BENCH OF THE RELEASE'S PATCH
 step patch-bench make patch-bench
 step patch-bench-fails make patch-bench-fails
+step patch-column-bench-fails make patch-column-bench-fails
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place
