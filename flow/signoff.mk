@@ -46,7 +46,8 @@ signoff-checks:
 # Every sign-off run takes most of the machine's memory, so they run one at a time: two
 # columns side by side with a partition run went out of memory in the release run of 1.2.
 # The columns' runs need the partitions' reports and come last. SIGNOFF_RECORD adds --record
-# to the grade's two runs. The target fails at the end when any step failed.
+# to the grade's two runs and to release 1.1's column, whose bench became the patched one in
+# release 1.2.1. The target fails at the end when any step failed.
 SIGNOFF_RECORD ?=
 
 signoff:
@@ -61,6 +62,6 @@ signoff:
 	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
 	signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || status=1; \
 	wait $$checks || status=1; \
-	signoff run signoff/doppler_column.toml --out $(SIGNOFF_OUT)/doppler_column || status=1; \
+	signoff run signoff/doppler_column.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column || status=1; \
 	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
 	exit $$status
