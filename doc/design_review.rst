@@ -236,3 +236,99 @@ figures are those of the release run named in the README.
        FF
      - passes
 
+
+Faults found after release
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - RF-1
+     - The patch ``ro_write_error`` changed the partition's RTL, bench and
+       model but not the column's bench, and the column's description still
+       named release 1.0's RTL. Release 1.1's column (runs 014 and 016)
+       therefore checked release 1.0's write rule, not the function of the
+       layout it signed off, and the grade's column, which reads the patched
+       RTL, failed its ``registers`` run at cycle 6924 (a write to 0x000 that
+       ended with ``apb_pslverr`` set).
+     - high
+     - The column bench's diff for the new rule is part of the patch
+       (``column_bench.patch``, 54 lines), and both columns' descriptions are
+       the patched copy's, with the patched cases. The released bench is
+       unchanged.
+     - ``make eco-column-bench-fails`` (three runs caught on release 1.0's
+       RTL), and bench, gate-level runs, coverage and mutants of both columns
+       in the release run of 1.2.1 (run 017)
+     - passes
+
+Findings of the review of the spare-cell plan
+---------------------------------------------
+
+The fourth review read the plan's section on spare cells against release 1.1's
+measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
+74.9 um2 and 845 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - SR-1
+     - Downsizing down to +60 ps at 941 ps spends the slack and area that a
+       faster grade needs: a path at +150 ps keeps +42 ps at 833 ps, but taken
+       to +61 ps it has -47 ps there.
+     - high
+     - A cell is downsized only where its output slack at SS stays above
+       130 ps at 941 ps, and the spare count follows the area that frees, up
+       to 1%.
+     - the spare stage's slack histogram before and after, and the area freed
+       against the spares placed (release 2.0's run record)
+     - open
+   * - SR-2
+     - A fix flop joined to the nearest clock leaf takes the wrong clock or
+       gate: ``pclk`` and ``clk`` leaves mix in the west band, and gated
+       branches in the east band.
+     - high
+     - A fix joins the leaf of the clock and gated branch of the registers
+       that its logic drives, found by query, and a chain of that clock; the
+       spare report lists the nearest leaf of every branch for each group.
+     - the spare report's leaf table; the first metal-only fix
+     - open
+   * - SR-3
+     - The spare flops have no RTL register, so a register-by-register proof
+       may report them.
+     - medium
+     - Sign-off's equivalence and the project's proof of the routed netlist
+       against release 1.1's RTL must pass with the spares in.
+     - ``make spares-equivalence`` and sign-off of ``doppler_spares``
+     - open
+   * - SR-4
+     - The full-scan rule fails on 65 unchained spare flops, or is loosened
+       blindly.
+     - medium
+     - The floorplan and scan check exempts ``spare_*`` flops by name and
+       count, and every other flop stays in a chain.
+     - ``make spares-floorplan-check`` and its bad input
+       (``make spares-floorplan-check-fails``)
+     - open
+   * - SR-5
+     - Listing the used spares as exceptions of a metal-only fix would let
+       them be swapped or moved unseen.
+     - low
+     - The fix holds the base layers with no exception and cells added,
+       removed, moved and resized at 0, and the clock tree with the one leaf
+       net as its exception.
+     - the first metal-only fix's sign-off configuration
+     - open

@@ -52,7 +52,7 @@ doppler_column,exceptions,6
 doppler_column,hold_slack_ns,0.015731
 doppler_column,max_delays_ns,0.941
 doppler_column,period_ns,0.941
-doppler_column,power_mw,425.118
+doppler_column,power_mw,425.112
 doppler_column,setup_slack_ns,0.031611
 doppler_column,synth_cells,0
 doppler_column,timed_endpoints,4112
