@@ -128,9 +128,11 @@ PARTITION_BUILD ?= build/doppler-eco/$(RELEASE_PATCH)
 include ci.mk
 include flow/simchecks.mk
 include flow/grade.mk
+include flow/spares.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/column.mk
 include flow/column_feed.mk
 include flow/column_1200.mk
+include flow/column_spares.mk
 include flow/signoff.mk

@@ -154,6 +154,33 @@ the die to rewire, which the layout flow would have to provide from the start:
 * ``base_layers`` in the keep list of the ``[frozen]`` table, so that sign-off checks that the
   base layers are as released
 
+Release 2.0, in development, provides spare groups ("Back end", section "Spare cells
+(release 2.0)"): each holds a scan flop, eight gates and a buffer, tied off, and its own tie
+cells, named ``spare_<unit>_<index>_<cell>``. ``make handoff-2.0`` lists them with their
+places and the nearest leaf net of every clock branch (``spares.csv``).
+
+A metal-only fix on release 2.0 takes its gates and flop from the groups near the logic that it
+changes, found by query on the names, and rewires them. The used cells keep their names,
+masters and sites, so its ``[frozen]`` table keeps ``base_layers`` with no exception, and its
+goals hold cells added, removed, moved and resized at 0. A spare flop needs three more steps:
+
+* Its clock pin joins a leaf net of the clock and of the gated branch that drive the registers
+  of the logic it changes: the fix takes the registers that the new flop feeds or is fed by,
+  traces their clock pins' nets up the tree to the port and to the first clock gate, and picks
+  the leaf net of that branch nearest to the flop. The nearest leaf of any branch is not enough:
+  in the west band ``pclk`` leaves of the APB bridge lie beside ``clk`` leaves of the register
+  file and ingest, and in the east band the gated branches of the lanes, the post-processing
+  and the rotator lie side by side, so the nearest leaf often has the wrong clock or gate.
+* Its scan input and output join a chain of that clock, between two neighbours of the chain
+  that lie near it, and the chain's length and order go into the fix's notes. Chains 0 to 6
+  are on ``clk`` and chain 7 on ``pclk``.
+* Its D, SE and SI leave the group's low tie net. The clock tree then has one more sink on one
+  leaf net, which the fix's ``[frozen]`` table lists as the clock tree's one exception.
+
+The floorplan and scan check then counts one spare flop fewer out of the chains
+(``SPARE_FLOPS``), and the fix's equivalence proof and bench cover the new register under the
+name of the spare instance.
+
 Patch ro_write_error
 --------------------
 

@@ -5,21 +5,28 @@ HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_COPIES = doppler.gds doppler.lef doppler.v $(foreach corner,$(HANDOFF_CORNERS),doppler_$(corner).lib doppler_$(corner)_clock.tcl)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/doppler_$(corner).spef)
 HANDOFF_SDC = $(HANDOFF)/doppler_func.sdc $(HANDOFF)/doppler_shift.sdc
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES) doppler_pins.csv check_views.rpt sdc_readback.rpt) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES) doppler_pins.csv check_views.rpt sdc_readback.rpt) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+	$(if $(HANDOFF_SPARES),$(HANDOFF)/spares.csv)
 
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_PATCH ?=
 HANDOFF_GRADE ?=
+HANDOFF_SPARES ?=
 
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-build handoff-cases
+.PHONY: handoff handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 handoff-build handoff-cases
 
 # RELEASES
-# Release 1.2 is the 1.2 GHz grade, closed from release 1.1, whose abstract and pin order it
-# must equal. Release 1.1 is the patch build of RELEASE_PATCH, and release 1.0's views stay
+# Release 1.2 is the 1.2 GHz grade closed from release 1.1, and the spare-cell base of release
+# 2.0, not yet released, is release 1.1's with spares; both must equal release 1.1's abstract
+# and pin order. Release 1.1 is the patch build of RELEASE_PATCH, and release 1.0's views stay
 # buildable from the released build.
-handoff:
+handoff handoff-1.2:
 	$(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RELEASED=$(GRADE_FROM) HANDOFF_RELEASE=1.2 \
 		HANDOFF_PATCH=release-1.1 HANDOFF_GRADE=doppler_1200 handoff-build
+
+handoff-2.0:
+	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) RELEASED=$(SPARES_FROM) HANDOFF_RELEASE=2.0 \
+		HANDOFF_PATCH=release-1.1 HANDOFF_SPARES=1 handoff-build
 
 handoff-1.1:
 	$(MAKE) --no-print-directory BUILD=$(PARTITION_BUILD) PATCH=$(RELEASE_PATCH) HANDOFF_RELEASE=1.1 \
@@ -29,7 +36,7 @@ handoff-1.0:
 	$(MAKE) --no-print-directory BUILD=$(RELEASED) HANDOFF_RELEASE=1.0 handoff-build
 
 handoff-build: finish gds views $(HANDOFF)/manifest.json
-	@python3 scripts/handoff_manifest.py verify $(HANDOFF) $(BUILD)
+	@HANDOFF_SPARES=$(HANDOFF_SPARES) python3 scripts/handoff_manifest.py verify $(HANDOFF) $(BUILD)
 
 # COPIES
 $(HANDOFF)/doppler.gds: $(FINAL)/doppler.gds
@@ -81,6 +88,11 @@ $(HANDOFF)/check_views.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/d
 	$(OWN_CHECKS) views | tee $(HANDOFF_WORK)/check_views.rpt
 	mv $(HANDOFF_WORK)/check_views.rpt $@
 
+# SPARE LIST
+$(HANDOFF)/spares.csv: $(FINAL)/doppler.odb scripts/spare_report.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(SPARE_REPORT) --list $@ $(FINAL)/doppler.def $(HANDOFF_WORK)/spares.rpt $(SPARE_LEFS)
+
 # PIN ORDER
 $(HANDOFF)/doppler_pins.csv: $(PINS) $(FINAL)/doppler.odb scripts/handoff_pins.py
 	@mkdir -p $(@D)
@@ -95,7 +107,7 @@ $(RELEASED_PINS): $(PINS) $(RELEASED)/finish/doppler.def scripts/handoff_pins.py
 	python3 scripts/handoff_pins.py $(PINS) $(RELEASED)/finish/doppler.def $@
 
 $(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py $(if $(HANDOFF_PATCH),$(RELEASED_PINS))
-	SDC_PREFIX=$(SDC_PREFIX) HANDOFF_GRADE=$(HANDOFF_GRADE) python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
+	SDC_PREFIX=$(SDC_PREFIX) HANDOFF_GRADE=$(HANDOFF_GRADE) HANDOFF_SPARES=$(HANDOFF_SPARES) python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
 		$(if $(HANDOFF_PATCH),$(HANDOFF_PATCH) $(RELEASED)/views/doppler.lef $(RELEASED_PINS))
 
 # BAD INPUTS

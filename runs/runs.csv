@@ -17,3 +17,5 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2,slvt_p
 015-grade-buffers,grade: swap and sizing with buffers (routed),-0.5,-0.5,5.5,,0,11955.1,6.69,54.045
 015-grade,grade: swap sizing useful skew (routed; sign-off +6.0/+5.4),1.7,0,5.5,,0,11937.9,5.99,53.968
 016-release-1.2,release 1.2 (grade PASS also --release; 1.0 and patch PASS; columns OPEN: sdc; grade column also bench rows),0.4,0,5.5,,0,194063,6.0,53.968
+017-release-1.2.1,release 1.2.1 (1.0 patch and grade PASS; both columns OPEN on sdc alone; column bench on release 1.1's function),0.4,0,5.5,,0,194063,6.0,53.968
+018-spares,spare stage: 1237 downsized and 41 groups (routed; sign-off +37.8/+6.1 PASS; spare report distance FAIL),35.1,0,6.2,,0,11944.4,2.6,53.997

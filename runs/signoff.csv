@@ -70,3 +70,18 @@ doppler_column_1200,setup_slack_ns,0.020898
 doppler_column_1200,synth_cells,0
 doppler_column_1200,timed_endpoints,4112
 doppler_column_1200,wire_length_um,56198.3
+doppler_spares,bench_group_cycles,512.84
+doppler_spares,bench_profile_cycles,5641.22
+doppler_spares,cell_area_um2,7550.3
+doppler_spares,core_area_um2,22120.5
+doppler_spares,die_area_um2,22120.5
+doppler_spares,excepted_endpoints,536
+doppler_spares,exceptions,16
+doppler_spares,hold_slack_ns,0.006104
+doppler_spares,max_delays_ns,0.941
+doppler_spares,period_ns,0.941
+doppler_spares,power_mw,53.0843
+doppler_spares,setup_slack_ns,0.037783
+doppler_spares,synth_cells,48788
+doppler_spares,timed_endpoints,31608
+doppler_spares,wire_length_um,294081

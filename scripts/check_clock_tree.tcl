@@ -72,9 +72,20 @@ foreach clock [all_clocks] {
         [expr {$insertion > $insertion_limit || $skew > $skew_limit || $early_skew > $skew_limit}]
 }
 
-# Registers that no clock reaches in this mode would drop out of the figures above.
-set missed [lmap pin [all_registers -clock_pins] { expr {[dict exists $reached [get_full_name $pin]] ? [continue] : [get_full_name $pin]} }]
+# Registers that no clock reaches in this mode would drop out of the figures above. Spare
+# flops have their clock pins tied low until a fix uses one; they are known by name, and their
+# count must be the one expected (SPARE_FLOPS, none where unset).
+set missed {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $reached $name]} continue
+    if {[string match spare_*/CLK $name]} { incr spares; continue }
+    lappend missed $name
+}
+set spares_expected [expr {[info exists env(SPARE_FLOPS)] && $env(SPARE_FLOPS) ne "" ? $env(SPARE_FLOPS) : 0}]
 result "[llength $missed] clock pins reached by no clock [lrange $missed 0 4]" [llength $missed]
+result "$spares spare flops with their clock pins tied, $spares_expected expected" [expr {$spares != $spares_expected}]
 
 # SLEW IN THE TREE
 set worst {}

@@ -172,14 +172,39 @@ foreach clock {clk pclk} {
         dict set timing_cells $name $cell
     }
 }
+# Spare flops are on no chain until a fix stitches one in. They are known by name, and their
+# count must be the one expected (SPARE_FLOPS, none where unset).
 set plain {}
 set scan {}
+set spares 0
+set spares_expected [expr {[info exists env(SPARE_FLOPS)] && $env(SPARE_FLOPS) ne "" ? $env(SPARE_FLOPS) : 0}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match SDFH* $master]} { incr spares }
+        continue
+    }
     if {[string match SDFH* $master]} { dict set scan [$inst getName] $inst }
     if {[regexp {^DFF[HL]Q} $master]} { lappend plain [$inst getName] }
 }
 result scan_swap [expr {[llength $plain] == 0}] "[dict size $scan] scan flops, [llength $plain] plain flops without an asynchronous reset"
+result spare_flops [expr {$spares == $spares_expected}] "$spares spare flops out of the chains, $spares_expected expected"
+
+# Whether a net is a port's, or its copy through buffers and inverters
+proc driven_from {net port} {
+    set target [[[ord::get_db_block] findBTerm $port] getNet]
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+        if {$net eq $target} { return 1 }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
 
 # Cell pins and port names reached from a net through buffers and inverters alone, which
 # repair may have put in, and through the AND with test_mode in front of each scan output.
@@ -187,14 +212,14 @@ proc reached_pins {net} {
     set found {}
     set ports {}
     set front [list $net]
-    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
                 set gate_of_test [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"
-                    && [[$inst findITerm B] getNet] eq [[[ord::get_db_block] findBTerm test_mode] getNet]}]
+                    && [driven_from [[$inst findITerm B] getNet] test_mode]}]
                 if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || $gate_of_test} {
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} { lappend next $out }

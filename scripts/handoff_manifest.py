@@ -2,7 +2,8 @@
 """Usage: scripts/handoff_manifest.py write BUILD_DIR HANDOFF_DIR RELEASE [PATCH RELEASED_LEF RELEASED_PINS]
        scripts/handoff_manifest.py verify HANDOFF_DIR [BUILD_DIR]
 SDC_PREFIX names the constraints' prefix (constraints/doppler_ by default), and HANDOFF_GRADE
-the grade, if any, whose PATCH argument is then the release that it was closed from."""
+the grade, if any, whose PATCH argument is then the release that it was closed from. With
+HANDOFF_SPARES set, the release is a spare-cell base on PATCH and lists its spares."""
 import hashlib
 import json
 import os
@@ -16,6 +17,7 @@ CORNERS = ["ss", "tt", "ff"]
 MODES = ["func", "shift"]
 SDC_SOURCE = os.environ.get("SDC_PREFIX") or "constraints/doppler_"
 GRADE = os.environ.get("HANDOFF_GRADE") or None
+SPARES = bool(os.environ.get("HANDOFF_SPARES"))
 
 
 def digest(path):
@@ -55,6 +57,9 @@ def contents():
         ("check_views.rpt", None, "the Liberty views against flat timing of the routed block at SS, TT and FF (scripts/check_views.py)"),
         ("sdc_readback.rpt", None, "the resolved SDCs read back without the sign-off helper against the project's SDCs (scripts/handoff_sdc_check.py)"),
     ]
+    if SPARES:
+        entries.append(("spares.csv", None, "every spare cell with its master, place, unit and the nearest leaf net of each "
+                        "clock branch, from finish/doppler.def by scripts/spare_report.py"))
     return entries
 
 
@@ -99,6 +104,8 @@ def write(build, handoff, release, patch=None, released_lef=None, released_pins=
     if patch:
         if GRADE:
             manifest["grade"] = {"name": GRADE, "closed_from": patch}
+        elif SPARES:
+            manifest["spares"] = {"base": patch, "list": "spares.csv"}
         else:
             manifest["patch"] = patch
         manifest["released"] = {
@@ -109,7 +116,8 @@ def write(build, handoff, release, patch=None, released_lef=None, released_pins=
         }
     manifest.update({"stage_stamps": stamps, "files": files, "notes": notes})
     (handoff / MANIFEST).write_text(json.dumps(manifest, indent=2) + "\n")
-    label = f" (grade {GRADE}, from {patch})" if GRADE else f" (patch {patch})" if patch else ""
+    label = (f" (grade {GRADE}, from {patch})" if GRADE else f" (spares on {patch})" if SPARES
+             else f" (patch {patch})" if patch else "")
     print(f"manifest: release {release}{label}, {len(files)} files in {handoff / MANIFEST}")
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import re
+import os
 import sys
 from collections import defaultdict
 
@@ -206,7 +207,15 @@ def trace(netlist):
     problems = []
 
     # FLOPS BY CLOCK
-    flops = sorted(name for name, (cell, _pins) in netlist.instances.items() if is_scan_flop(cell))
+    # Spare flops are on no chain until a fix uses one. They are known by name, and their count
+    # must be the one expected (SPARE_FLOPS, none where unset).
+    spares = sorted(name for name, (cell, _pins) in netlist.instances.items()
+                    if is_scan_flop(cell) and name.startswith("spare_"))
+    expected_spares = int(os.environ.get("SPARE_FLOPS") or 0)
+    if len(spares) != expected_spares:
+        problems.append(f"{len(spares)} spare flops, {expected_spares} expected")
+    flops = sorted(name for name, (cell, _pins) in netlist.instances.items()
+                   if is_scan_flop(cell) and not name.startswith("spare_"))
     if not flops:
         fail("no scan flops in the netlist")
     clock_of = {}
@@ -302,7 +311,8 @@ def command_trace(netlist_path, table_path):
         print(f"FAIL {problem}")
     if problems:
         sys.exit(1)
-    print(f"PASS {len(flops)} scan flops on {len(chains)} chains")
+    print(f"PASS {len(flops)} scan flops on {len(chains)} chains"
+          + (f", {int(os.environ.get('SPARE_FLOPS') or 0)} spare flops on none" if os.environ.get("SPARE_FLOPS") else ""))
 
 
 def command_damage(netlist_path, out_path, mode, chain_index, position):
