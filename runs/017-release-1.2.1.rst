@@ -98,8 +98,14 @@ Power, workload at TT           425.1 mW            467.5 mW
 What failed or stayed open
 --------------------------
 
-- Both columns are open on the sdc check (``tool:`` rows), which the command reads against
-  the mean clock arrival at the instances' clock pins. Run again with this version of the
-  command on release 1.1's column alone (``--only sdc``), it gave the same items as in run
-  016. ``make flat-timing`` and ``make flat-timing-1200`` stand in and pass.
-- Nothing else failed. CI on the release commit: CI_LINE.
+- Both columns are open on the sdc check (``tool:`` rows, 17 of 21 items each), which the
+  command reads against the mean clock arrival at the instances' clock pins. At SS it finds
+  the inputs' minimum above 0 (APB 0.054 ns in release 1.1's column and 0.052 ns in the
+  grade's, streams and scan 0.169 ns in both) and the outputs' maximum under the budget (APB
+  1.946 of 2 ns and 1.948 of 2 ns, east stream 0.443 of 0.612 ns and 0.373 of 0.542 ns). Run
+  again with this version of the command on release 1.1's column alone (``--only sdc``) before
+  the release run, it gave the same items as in run 016. ``make flat-timing`` and
+  ``make flat-timing-1200`` stand in and pass.
+- Nothing else failed. CI did not run on abffcb3 itself. It passed on a clean clone of
+  59931f0 (17 of 17 steps, 1,022 s), whose changes after abffcb3 are this record, the README,
+  the design review and the open-item rows.
