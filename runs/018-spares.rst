@@ -77,8 +77,8 @@ placed (63% of the 1% goal). Three steps of one size down each, with 1,367 port-
 allows among the cells that the flow may use: in release 1.1 most logic cells are already the
 smallest allowed size (``INVx1``, ``BUFx2``, ``NAND2x1`` and so on, the ``xp`` sizes being
 barred in the flow), and the largest single source is the hold buffers (``BUFx4`` to
-``BUFx2``). This is one attempt; the issue's count of three attempts before the shortfall is
-accepted is not yet met.
+``BUFx2``). This is one attempt. A shortfall is to be accepted only after three
+different, well-founded attempts, so two more are still to be made.
 
 Placement
 ---------
