@@ -76,8 +76,8 @@ placed (63% of the 1% goal). Three steps of one size down each, with 1,367 port-
 7,918 clock-tree cells, registers and clock gates kept, reach all that the 130 ps rule
 allows among the cells that the flow may use: in release 1.1 most logic cells are already the
 smallest allowed size (``INVx1``, ``BUFx2``, ``NAND2x1`` and so on, the ``xp`` sizes being
-barred in the flow), and the largest single source is the hold buffers (``BUFx4`` to
-``BUFx2``). This is one attempt. A shortfall is to be accepted only after three
+barred in the flow), and the largest single source is the hold buffers (536 of them from
+``BUFx4`` to ``BUFx2``, 15.6 of the 39.5 um2), then inverters (``INVx3`` and ``INVx4``, 6.2 um2). This is one attempt. A shortfall is to be accepted only after three
 different, well-founded attempts, so two more are still to be made.
 
 Placement
