@@ -6,11 +6,13 @@ ECO_FROM ?= $(BUILD)/route/doppler.odb
 ECO_FROM_STAMP ?= $(BUILD)/route/inputs.sha256
 ECO_SCRIPT ?= flow/eco.tcl
 ECO_HOOK ?= eco
+# Scripts that the stage calls besides its own
+ECO_EXTRA ?=
 
 .PHONY: eco
 
 $(BUILD)/eco/inputs.sha256: $(ECO_FROM_STAMP) FORCE
-	@$(STAMP) $@ $< $(BACKEND_COMMON) $(ECO_SCRIPT) flow/eco_procs.tcl $(SDC) $(SHIFT_SDC) $(call hook,$(ECO_HOOK)) $(PATCH_FILES) "=$(PNR_VERSION)"
+	@$(STAMP) $@ $< $(BACKEND_COMMON) $(ECO_SCRIPT) flow/eco_procs.tcl $(ECO_EXTRA) $(SDC) $(SHIFT_SDC) $(call hook,$(ECO_HOOK)) $(PATCH_FILES) "=$(PNR_VERSION)"
 
 $(BUILD)/eco/doppler.odb: $(BUILD)/eco/inputs.sha256 $(ECO_FROM)
 	@mkdir -p $(@D)

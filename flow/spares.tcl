@@ -27,7 +27,7 @@ set downsize_floor 135
 set setup_loss 2.0
 set spare_share 0.01
 set utilization_limit 0.54
-set channel_margin 2.0
+set channel_margin 0.0
 set units {ingest transform tap_round cluster correlator rotator slot_timing axis_out reg_file apb_bridge}
 set control_units {cluster reg_file apb_bridge slot_timing axis_out}
 if {[info exists env(STAGE_HOOK)] && $env(STAGE_HOOK) ne ""} { source $env(STAGE_HOOK) }
@@ -106,6 +106,13 @@ set cell_list [open $reports/cells.rpt w]
 extract $reports/doppler.spef
 report_timing $report before
 set room_before [area_report $report before]
+# The spare budget is one per cent of release 1.1's standard-cell area, taps and fill left out.
+set standard_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAP|FILL)} [$master getName]]} continue
+    set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
 set ends_before [slack_histogram $report before]
 set setup_before [worst_slack -max -scene ss]
 set setup_floor [expr {$setup_before - $setup_loss}]
@@ -168,7 +175,7 @@ puts $report [format "kept: %d clock-tree and %d port-path cells" \
 # A family is a cell's function and threshold, the name without its drive strength. Only
 # cells that the flow may use are taken, with the same pin names.
 proc family {master} {
-    if {![regexp {^(.*?)x(\d+)(p\d+)?(f)?_ASAP7_75t_(L|SL)$} $master -> function - - - threshold]} { return "" }
+    if {![regexp {^(.*?)x(\d+|\d+p\d+|p\d+)(f)?_ASAP7_75t_(L|SL)$} $master -> function - - threshold]} { return "" }
     return $function/$threshold
 }
 
@@ -176,18 +183,28 @@ proc pin_names {master} {
     lsort [lmap term [$master getMTerms] { $term getName }]
 }
 
-set families [dict create]
-foreach lib [$::db getLibs] {
-    foreach master [$lib getMasters] {
-        set name [$master getName]
-        if {[family $name] eq ""} continue
-        if {[llength [get_lib_cells -quiet */$name]] == 0} continue
-        set barred 0
-        foreach pattern $::dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
-        if {$barred} continue
-        dict lappend families [family $name] $master
+# The first attempt takes only the cells that the flow may use. The second adds the smallest
+# drives (the x1p and xp sizes), which the flow bars from synthesis and repair for their weak
+# drive: where a cell keeps 135 ps at its output and the slew, capacitance and fanout limits,
+# drive is not wanted, and the spare groups are made of such cells too.
+proc cell_families {barred_patterns} {
+    set families [dict create]
+    foreach lib [$::db getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[family $name] eq ""} continue
+            if {[llength [get_lib_cells -quiet */$name]] == 0} continue
+            set barred 0
+            foreach pattern $barred_patterns { if {[string match $pattern $name]} { set barred 1 } }
+            if {$barred} continue
+            dict lappend families [family $name] $master
+        }
     }
+    return $families
 }
+set smallest_drives {*x1p*_ASAP7* *xp*_ASAP7*}
+set attempts [list first [cell_families $::dont_use_cells] \
+    second [cell_families [lmap pattern $::dont_use_cells { if {$pattern in $smallest_drives} continue; set pattern }]]]
 
 proc smaller_cell {master} {
     set width [$master getWidth]
@@ -205,7 +222,8 @@ proc smaller_cell {master} {
 # One size down at a time, while the output keeps the floor and more, on the released wires.
 # Cells whose output then falls under the floor go back, until none does.
 set downsized [dict create]
-for {set step 1} {$step <= 3} {incr step} {
+foreach {attempt families} $attempts {
+for {set step 1} {$step <= ($attempt eq "first" ? 3 : 5)} {incr step} {
     set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -217,7 +235,7 @@ for {set step 1} {$step <= 3} {incr step} {
         if {[output_slack [sta_cell $name]] <= $downsize_floor} continue
         if {![dict exists $downsized $name]} { dict set downsized $name [$master getName] }
         replace_cell [sta_cell $name] [$smaller getName]
-        puts $cell_list "step$step $name [$master getName] [$smaller getName]"
+        puts $cell_list "$attempt$step $name [$master getName] [$smaller getName]"
         incr changed
     }
     set reverted 0
@@ -233,9 +251,11 @@ for {set step 1} {$step <= 3} {incr step} {
             incr reverted
         }
     }
-    puts $report [format "downsize step %d: %d cells one size down, %d taken back in %d passes" \
-        $step $changed $reverted $pass]
+    puts $report [format "downsize %s attempt step %d: %d cells one size down, %d taken back in %d passes" \
+        $attempt $step $changed $reverted $pass]
     if {$changed == 0} break
+}
+area_report $report "downsize $attempt attempt"
 }
 
 # Hold at FF and the electrical limits: a downsized cell on a failing path or pin goes back.
@@ -324,21 +344,15 @@ set group_cells {
 }
 set group_width 0
 set group_area 0.0
-set standard_area 0.0
 dict for {suffix cell} $group_cells {
     set master [$::db findMaster ${cell}_ASAP7_75t_L]
     incr group_width [$master getWidth]
     set group_area [expr {$group_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAP|FILL)} [$master getName]]} continue
-    set standard_area [expr {$standard_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
 set wanted [expr {int($spare_share * $standard_area / $group_area)}]
 set affordable [expr {int(floor($room / $group_area))}]
 set group_count [expr {min($wanted, $affordable)}]
-puts $report [format "spares: 1%% of %.1f um2 is %d groups of %.3f um2, %.2f um2 free for %d; placing %d" \
+puts $report [format "spares: 1%% of release 1.1's %.1f um2 is %d groups of %.3f um2, %.2f um2 free for %d; placing %d" \
     $standard_area $wanted $group_area $room $affordable $group_count]
 
 # UNITS
@@ -431,50 +445,9 @@ foreach unit $units {
         [dict get $groups_of $unit]]
 }
 
-# BINS
-# k-means over each unit's cell centres from a fixed start: the cells sorted by x, then y,
-# and the starts taken at even steps through that order.
 proc centre {inst} {
     set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc bins {points count} {
-    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $points]]
-    set centroids {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend centroids [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
-    }
-    for {set round 0} {$round < 30} {incr round} {
-        set sums [lrepeat $count {0 0 0}]
-        foreach point $points {
-            lassign $point x y
-            set best 0
-            set best_distance 1e30
-            set index 0
-            foreach centroid $centroids {
-                set distance [expr {($x - [lindex $centroid 0]) ** 2 + ($y - [lindex $centroid 1]) ** 2}]
-                if {$distance < $best_distance} { set best_distance $distance; set best $index }
-                incr index
-            }
-            lassign [lindex $sums $best] sum_x sum_y members
-            lset sums $best [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr members]]
-        }
-        set moved {}
-        set index 0
-        foreach sum $sums {
-            lassign $sum sum_x sum_y members
-            if {$members} {
-                lappend moved [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
-            } else {
-                lappend moved [lindex $centroids $index]
-            }
-            incr index
-        }
-        if {$moved eq $centroids} break
-        set centroids $moved
-    }
-    return $centroids
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
 # FREE SITES
@@ -528,86 +501,71 @@ proc row_gaps {} {
         set y [$box yMin]
         set site [[$row getSite] getWidth]
         set spans [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
+        # Rows are cut around the SRAMs and their halo, so several rows share a y: a gap is
+        # clipped to its own row.
         set start [$box xMin]
         foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
             lassign $span left right
-            if {$left > $start} { lappend gaps [list $y $start $left $site [$row getOrient]] }
+            set end [expr {min($left, [$box xMax])}]
+            if {$end > $start} { lappend gaps [list $y $start $end $site [$row getOrient]] }
             set start [expr {max($start, $right)}]
+            if {$start >= [$box xMax]} break
         }
     }
     return $gaps
 }
 
-proc in_channel {y left right} {
-    lassign $::channel x_min y_min x_max y_max
-    expr {$y >= $y_min && $y < $y_max && $right > $x_min && $left < $x_max}
+# SITES
+# The sites come from scripts/spare_sites.py: k-means bins of each unit's cells, one group per
+# bin in the free gap nearest its centroid outside the channel, then groups moved one at a time
+# until every logic cell has a group within reach (see its header and the back-end notes).
+set spare_reach 19.5
+set sites_in $reports/spare_sites.in
+set sites_out $reports/spare_sites.txt
+set channel_file [open $sites_in w]
+puts $channel_file "group $group_width"
+dict for {suffix cell} $group_cells {
+    puts $channel_file "cell $suffix [[$db findMaster ${cell}_ASAP7_75t_L] getWidth]"
 }
-
-# The gap of at least WIDTH nearest to a point, and the site-aligned x in it nearest to the point
-proc nearest_gap {gaps x y width} {
-    set best ""
-    set best_distance 1e30
-    set row_height [[lindex [$::block getRows] 0] getBBox]
-    set row_height [$row_height dy]
-    foreach gap $gaps {
-        lassign $gap row_y left right site orient
-        if {$right - $left < $width} continue
-        set centre_y [expr {$row_y + $row_height / 2}]
-        set place_x [expr {min(max($x - $width / 2, $left), $right - $width)}]
-        set place_x [expr {$left + (($place_x - $left) / $site) * $site}]
-        if {[in_channel $row_y $place_x [expr {$place_x + $width}]]} continue
-        set distance [expr {abs($place_x + $width / 2 - $x) + abs($centre_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [list $gap $place_x]
-        }
+puts $channel_file "row_height [[[lindex [$block getRows] 0] getBBox] dy]"
+puts $channel_file "channel [join $channel]"
+puts $channel_file "reach [dbu $spare_reach]"
+foreach gap [row_gaps] { puts $channel_file "gap [join $gap]" }
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAP|FILL|DECAP)} $master]} continue
+    set unit [expr {[dict exists $unit_of [$inst getName]] ? [dict get $unit_of [$inst getName]] : "-"}]
+    puts $channel_file "logic [$inst getName] $unit [join [centre $inst]]"
+}
+foreach unit $units { puts $channel_file "quota $unit [dict get $groups_of $unit]" }
+close $channel_file
+exec python3 [file join $flow_dir .. scripts spare_sites.py] $sites_in $sites_out
+set sites [dict create]
+set channel_file [open $sites_out]
+foreach line [split [read $channel_file] "\n"] {
+    switch -- [lindex $line 0] {
+        place { dict set sites "[lindex $line 1] [lindex $line 2]" [lindex $line 3] [lrange $line 4 6] }
+        move - reach { puts $report "spares: $line" }
     }
-    return $best
 }
+close $channel_file
 
 # PLACEMENT AND TIES
 set low_inputs {sdfh {D SI SE CLK} nor2_0 {A B} nor2_1 {A B} inv_0 {A} inv_1 {A} oai22 {A1 A2 B1 B2} xor2 {A B} buf {A}}
 set high_inputs {nand2_0 {A B} nand2_1 {A B} aoi22 {A1 A2 B1 B2}}
 set placed 0
-set split_groups 0
 foreach unit $units {
-    set points [lmap inst [dict get $unit_cells $unit] { centre $inst }]
-    set index 0
-    foreach target [bins $points [dict get $groups_of $unit]] {
-        lassign $target x y
-        set gaps [row_gaps]
-        set found [nearest_gap $gaps $x $y $group_width]
+    for {set index 0} {$index < [dict get $groups_of $unit]} {incr index} {
         set prefix spare_${unit}_$index
         set instances [dict create]
-        if {$found ne ""} {
-            lassign $found gap place_x
-            set orient [lindex $gap 4]
-            dict for {suffix cell} $group_cells {
-                set master [$::db findMaster ${cell}_ASAP7_75t_L]
-                set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
-                $inst setOrient $orient
-                $inst setLocation $place_x [lindex $gap 0]
-                $inst setPlacementStatus PLACED
-                set place_x [expr {$place_x + [$master getWidth]}]
-                dict set instances $suffix $inst
-            }
-        } else {
-            # Dense logic: each cell takes the nearest gap that fits it.
-            incr split_groups
-            dict for {suffix cell} $group_cells {
-                set master [$::db findMaster ${cell}_ASAP7_75t_L]
-                set found [nearest_gap [row_gaps] $x $y [$master getWidth]]
-                if {$found eq ""} {
-                    close $report
-                    error "no free site for ${prefix}_$suffix"
-                }
-                lassign $found gap place_x
-                set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
-                $inst setOrient [lindex $gap 4]
-                $inst setLocation $place_x [lindex $gap 0]
-                $inst setPlacementStatus PLACED
-                dict set instances $suffix $inst
-            }
+        dict for {suffix cell} $group_cells {
+            lassign [dict get $sites "$unit $index" $suffix] x y orient
+            set master [$::db findMaster ${cell}_ASAP7_75t_L]
+            set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set instances $suffix $inst
         }
         set low [odb::dbNet_create $block ${prefix}_low]
         set high [odb::dbNet_create $block ${prefix}_high]
@@ -623,12 +581,10 @@ foreach unit $units {
         $low setDoNotTouch 1
         $high setDoNotTouch 1
         incr placed
-        incr index
     }
 }
 global_connect
-puts $report [format "spares: %d groups placed, %d of them split over nearby gaps, %d cells" \
-    $placed $split_groups [expr {$placed * [dict size $group_cells]}]]
+puts $report [format "spares: %d groups placed, %d cells" $placed [expr {$placed * [dict size $group_cells]}]]
 
 # ROUTE AND TIME
 # Downsized cells keep their origin: they stay locked while the spares are legalized.

@@ -44,8 +44,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 533
-max = 533
+min = 845
+max = 845
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
