@@ -9,6 +9,7 @@ SPARES_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) RTL_FILES="$(SP
 
 ifeq ($(abspath $(BUILD)),$(abspath $(SPARES_BUILD)))
 ECO_SCRIPT = flow/spares.tcl
+ECO_EXTRA = scripts/spare_sites.py
 ECO_HOOK = spares
 ECO_FROM = $(BUILD)/released/doppler.odb
 ECO_FROM_STAMP = $(BUILD)/released/inputs.sha256
@@ -24,7 +25,7 @@ $(BUILD)/released/doppler.odb: $(BUILD)/released/inputs.sha256
 	cp $(SPARES_FROM)/eco/doppler.odb $@
 endif
 
-.PHONY: spares spares-equivalence spares-checks spares-floorplan-check spares-floorplan-check-fails spares-clock-check-fails \
+.PHONY: spares spares-equivalence spares-liberty spares-liberty-fails spares-checks spares-floorplan-check spares-floorplan-check-fails spares-clock-check-fails \
 	spare-report spare-report-fails spares-picture
 
 # LAYOUT
@@ -94,6 +95,24 @@ spare-report-fails: $(SPARES_BUILD)/finish/doppler.odb
 	grep -q '^FAIL groups: apb_bridge has 1' $(SPARES_BUILD)/spares_dropped.log \
 		|| { echo "FAIL no line 'FAIL groups: apb_bridge has 1' in $(SPARES_BUILD)/spares_dropped.log"; exit 1; }; \
 	echo "PASS caught: $$(grep -m1 '^FAIL groups: apb_bridge' $(SPARES_BUILD)/spares_dropped.log)"
+
+# LIBERTY
+# The block's arcs at SS, TT and FF against release 1.1's, within 10 ps. Its bad input is
+# release 1.1's SS view with one delay table of m_axis_tvalid raised by 11 ps.
+SPARES_LIBERTY = $(foreach corner,ss tt ff,$(SPARES_FROM)/views/doppler_$(corner).lib $(SPARES_BUILD)/views/doppler_$(corner).lib)
+
+spares-liberty: $(SPARES_BUILD)/views/doppler_ss.lib
+	python3 scripts/compare_liberty.py $(SPARES_LIBERTY) | tee $(SPARES_BUILD)/liberty.rpt; exit $${PIPESTATUS[0]}
+
+spares-liberty-fails: $(SPARES_BUILD)/views/doppler_ss.lib
+	@python3 tests/cases/spares/shift_arc.py $(SPARES_FROM)/views/doppler_ss.lib $(SPARES_BUILD)/liberty_shifted.lib \
+		m_axis_tvalid 11 > /dev/null
+	@log=$(SPARES_BUILD)/liberty_shifted.log; \
+	if python3 scripts/compare_liberty.py $(SPARES_FROM)/views/doppler_ss.lib $(SPARES_BUILD)/liberty_shifted.lib > $$log 2>&1; then \
+		echo "FAIL the comparison passed with an arc 11 ps off"; exit 1; fi; \
+	grep -q '^FAIL arc m_axis_tvalid/.* differs by 11.00 ps' $$log \
+		|| { echo "FAIL no line 'FAIL arc m_axis_tvalid/... differs by 11.00 ps' in $$log"; exit 1; }; \
+	echo "PASS caught: $$(grep -m1 '^FAIL arc' $$log)"
 
 # OWN CHECKS
 spares-checks:
