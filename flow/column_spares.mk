@@ -11,8 +11,11 @@ COLUMN_SPARES_MAKE = $(MAKE) --no-print-directory COLUMN_BUILD=$(COLUMN_SPARES_B
 
 .PHONY: column-spares flat-timing-spares flat-timing-spares-fails column-feed-rows-spares
 
+# The instances' abstract and pin order must equal release 1.1's by checksum: the hand-off of
+# release 2.0 compares both in its manifest, and the column is built only when it passes.
 column-spares:
 	@ls $(COLUMN_SPARES_PARTITION)/views/doppler_ss.lib $(COLUMN_SPARES_PARTITION)/views/doppler.lef > /dev/null
+	$(if $(filter command line,$(origin PARTITION_BUILD)),,+$(MAKE) --no-print-directory handoff-2.0)
 	+$(COLUMN_SPARES_MAKE) column
 
 flat-timing-spares:

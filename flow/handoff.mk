@@ -16,15 +16,14 @@ HANDOFF_SPARES ?=
 .PHONY: handoff handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 handoff-build handoff-cases
 
 # RELEASES
-# Release 1.2 is the 1.2 GHz grade closed from release 1.1, and the spare-cell base of release
-# 2.0, not yet released, is release 1.1's with spares; both must equal release 1.1's abstract
-# and pin order. Release 1.1 is the patch build of RELEASE_PATCH, and release 1.0's views stay
-# buildable from the released build.
-handoff handoff-1.2:
+# Release 2.0 is release 1.1's base with spare cells, and release 1.2 the 1.2 GHz grade closed
+# from release 1.1; both must equal release 1.1's abstract and pin order. Release 1.1 is the
+# patch build of RELEASE_PATCH, and release 1.0's views stay buildable from the released build.
+handoff-1.2:
 	$(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RELEASED=$(GRADE_FROM) HANDOFF_RELEASE=1.2 \
 		HANDOFF_PATCH=release-1.1 HANDOFF_GRADE=doppler_1200 handoff-build
 
-handoff-2.0:
+handoff handoff-2.0:
 	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) RELEASED=$(SPARES_FROM) HANDOFF_RELEASE=2.0 \
 		HANDOFF_PATCH=release-1.1 HANDOFF_SPARES=1 handoff-build
 

@@ -7,7 +7,8 @@ PATCH_BUILD_MAKE = $(PATCH_MAKE) BUILD=$(PARTITION_BUILD) SIMCHECK_DIR=$(PARTITI
 .PHONY: signoff signoff-checks
 
 # OWN CHECKS
-# Release 1.0's own checks, those of the patch build, the grade and both columns, each with
+# Release 1.0's own checks, those of the patch build, the grade, the spare-cell build and the
+# three columns, each with
 # its log under $(SIGNOFF_LOGS). Every check runs when another fails.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -32,36 +33,53 @@ signoff-checks:
 	check handoff-1.1 $(MAKE) handoff-1.1; \
 	check grade-checks $(MAKE) grade-checks; \
 	check grade-equivalence $(MAKE) grade-equivalence; \
+	check handoff-1.2 $(MAKE) handoff-1.2; \
+	check spares-checks $(MAKE) spares-checks; \
+	check spares-equivalence $(MAKE) spares-equivalence; \
+	check spares-floorplan-check $(MAKE) spares-floorplan-check; \
+	check spares-floorplan-check-fails $(MAKE) spares-floorplan-check-fails; \
+	check spares-clock-check-fails $(MAKE) spares-clock-check-fails; \
+	check spare-report $(MAKE) spare-report; \
+	check spare-report-fails $(MAKE) spare-report-fails; \
+	check spares-liberty $(MAKE) spares-liberty; \
+	check spares-liberty-fails $(MAKE) spares-liberty-fails; \
 	check handoff $(MAKE) handoff; \
 	check flat-timing $(MAKE) flat-timing; \
 	check column-feed-rows $(MAKE) column-feed-rows; \
 	check flat-timing-1200 $(MAKE) flat-timing-1200; \
 	check column-feed-rows-1200 $(MAKE) column-feed-rows-1200; \
+	check flat-timing-spares $(MAKE) flat-timing-spares; \
+	check column-feed-rows-spares $(MAKE) column-feed-rows-spares; \
 	exit $$failed
 
-# SIGN-OFF OF RELEASE 1.2
-# Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade on
-# the patch's, and each column on its partition: a column reads the partition's GDS, views and
-# parasitics without depending on them. The own checks run beside the partitions' sign-off.
-# Every sign-off run takes most of the machine's memory, so they run one at a time: two
-# columns side by side with a partition run went out of memory in the release run of 1.2.
-# The columns' runs need the partitions' reports and come last. SIGNOFF_RECORD adds --record
-# to the grade's two runs and to release 1.1's column, whose bench became the patched one in
-# release 1.2.1. The target fails at the end when any step failed.
+# SIGN-OFF OF EVERY RELEASE
+# Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade
+# (release 1.2) and the spare-cell build (release 2.0) on the patch's, and each column on its
+# partition: a column reads the partition's GDS, views and parasitics without depending on
+# them. The own checks run beside the partitions' sign-off. Every sign-off run takes most of
+# the machine's memory, so they run one at a time: two columns side by side with a partition
+# run went out of memory in the release run of 1.2. The columns' runs need the partitions'
+# reports and come last. SIGNOFF_RECORD adds --record to the runs of releases 1.2 and 2.0 and
+# to release 1.1's column, whose bench became the patched one in release 1.2.1. The target
+# fails at the end when any step failed.
 SIGNOFF_RECORD ?=
 
 signoff:
 	$(MAKE) finish gds views
 	$(PATCH_MAKE) eco-patch
 	$(MAKE) grade
+	$(MAKE) spares
 	$(MAKE) column
 	$(MAKE) column-1200
+	$(MAKE) column-spares
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-checks & checks=$$!; \
 	signoff run signoff/doppler.toml --out $(SIGNOFF_OUT)/doppler || status=1; \
 	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
 	signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || status=1; \
+	signoff run signoff/doppler_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || status=1; \
 	wait $$checks || status=1; \
 	signoff run signoff/doppler_column.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column || status=1; \
 	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
+	signoff run signoff/doppler_column_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_spares || status=1; \
 	exit $$status
