@@ -92,6 +92,8 @@ released, would need cells to be there from the start:
 * a list of the spare cells with their locations
 * a sign-off that checks the base layers against the release
 
+Release 2.0 (in development) adds these to release 1.1's block (below).
+
 Release 1.2: the 1.2 GHz grade
 ------------------------------
 
@@ -119,6 +121,28 @@ and flat column timing ("Back end", section "The 1.2 GHz grade"). Each
 instance draws 58.4 mW with the workload at TT, against 53.1 mW at
 1.0625 GHz. A chip that mixes the grades in one column must clock the column
 at the slower grade's period.
+
+Release 2.0: spare cells
+------------------------
+
+Release 2.0 is release 1.1's block with 65 spare groups, so that a later fix can be made in
+the routing layers alone. It keeps release 1.1's function, outline, pins, pin order, SRAMs,
+grid and clock tree; released cells keep their sites, and 4,452 of them are one to eight
+sizes smaller, which pays for the spares' area. Its abstract and pin order are the same files
+as release 1.1's (the same SHA-256, checked by its manifest), so it fits the same column slot,
+and its Liberty views are within 10 ps of release 1.1's at SS, TT and FF (8.1 ps at most, on
+``clk`` to ``scan_out[1]``, faster). ``make handoff`` builds its views into
+``build/doppler-spares/handoff`` with one more file, ``spares.csv``: every spare cell with its
+cell, place, unit and the nearest leaf net of each clock and gated branch. A group is one
+``SDFHx1``, two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, one ``AOI22xp5``, one
+``OAI22xp5``, one ``XOR2xp5`` and one ``BUFx2``, with its own ``TIELOx1`` and ``TIEHIx1``;
+every spare input is tied, and every logic cell has a group within 20 um. A fix that uses a
+spare flop joins its clock pin to a leaf net of the clock and gated branch of the registers
+that its logic drives, found by query and not merely the nearest, and stitches it into a chain
+of that clock ("Patches", section "Base layers"). Its column,
+``doppler_column_spares``, places eight instances with each drawing 52.6 mW with the workload
+at TT. The figures are from run 019, a development run; release 2.0 is not released until its
+release run.
 
 Outline and pins
 ----------------
