@@ -172,8 +172,8 @@ puts $report [format "kept: %d clock-tree and %d port-path cells" \
     [llength [lsearch -all [dict values $kept] clock]] [llength [lsearch -all [dict values $kept] port]]]
 
 # SMALLER CELLS
-# A family is a cell's function and threshold, the name without its drive strength. Only
-# cells that the flow may use are taken, with the same pin names.
+# A family is a cell's function and threshold, the name without its drive strength; a smaller
+# cell must have the same pin names.
 proc family {master} {
     if {![regexp {^(.*?)x(\d+|\d+p\d+|p\d+)(f)?_ASAP7_75t_(L|SL)$} $master -> function - - threshold]} { return "" }
     return $function/$threshold
@@ -223,39 +223,39 @@ proc smaller_cell {master} {
 # Cells whose output then falls under the floor go back, until none does.
 set downsized [dict create]
 foreach {attempt families} $attempts {
-for {set step 1} {$step <= ($attempt eq "first" ? 3 : 5)} {incr step} {
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [$inst getMaster]
-        if {[dict exists $kept $name] || [$inst isDoNotTouch] || [$master getType] ne "CORE"} continue
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILL)} [$master getName]]} continue
-        set smaller [smaller_cell $master]
-        if {$smaller eq ""} continue
-        if {[output_slack [sta_cell $name]] <= $downsize_floor} continue
-        if {![dict exists $downsized $name]} { dict set downsized $name [$master getName] }
-        replace_cell [sta_cell $name] [$smaller getName]
-        puts $cell_list "$attempt$step $name [$master getName] [$smaller getName]"
-        incr changed
-    }
-    set reverted 0
-    for {set pass 0} {$pass < 10} {incr pass} {
-        set back {}
-        dict for {name original} $downsized {
-            if {[output_slack [sta_cell $name]] < $downsize_floor} { lappend back $name }
+    for {set step 1} {$step <= ($attempt eq "first" ? 3 : 5)} {incr step} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [$inst getMaster]
+            if {[dict exists $kept $name] || [$inst isDoNotTouch] || [$master getType] ne "CORE"} continue
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILL)} [$master getName]]} continue
+            set smaller [smaller_cell $master]
+            if {$smaller eq ""} continue
+            if {[output_slack [sta_cell $name]] <= $downsize_floor} continue
+            if {![dict exists $downsized $name]} { dict set downsized $name [$master getName] }
+            replace_cell [sta_cell $name] [$smaller getName]
+            puts $cell_list "$attempt$step $name [$master getName] [$smaller getName]"
+            incr changed
         }
-        if {![llength $back]} break
-        foreach name $back {
-            replace_cell [sta_cell $name] [dict get $downsized $name]
-            dict unset downsized $name
-            incr reverted
+        set reverted 0
+        for {set pass 0} {$pass < 10} {incr pass} {
+            set back {}
+            dict for {name original} $downsized {
+                if {[output_slack [sta_cell $name]] < $downsize_floor} { lappend back $name }
+            }
+            if {![llength $back]} break
+            foreach name $back {
+                replace_cell [sta_cell $name] [dict get $downsized $name]
+                dict unset downsized $name
+                incr reverted
+            }
         }
+        puts $report [format "downsize %s attempt step %d: %d cells one size down, %d taken back in %d passes" \
+            $attempt $step $changed $reverted $pass]
+        if {$changed == 0} break
     }
-    puts $report [format "downsize %s attempt step %d: %d cells one size down, %d taken back in %d passes" \
-        $attempt $step $changed $reverted $pass]
-    if {$changed == 0} break
-}
-area_report $report "downsize $attempt attempt"
+    area_report $report "downsize $attempt attempt"
 }
 
 # Hold at FF and the electrical limits: a downsized cell on a failing path or pin goes back.
