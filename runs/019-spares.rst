@@ -128,6 +128,45 @@ Own checks on the build
   drives ``_060464_``, an ``INVx3`` now ``INVx1``, so its output carries less load. Its bad
   input (one table raised by 11 ps) is caught.
 
+Column of release 2.0
+---------------------
+
+``make column-spares`` (after ``make handoff-2.0``, whose manifest finds the abstract and pin
+order equal to release 1.1's) built ``doppler_column_spares`` with its hold session
+estimating the spines on M6, and each instance drawing 52.6 mW (the sign-off run above).
+
+- Hold buffers: 468, all at instance inputs from the column's ports (``s_axis_tdata`` 412,
+  ``scan_in`` 32, ``s_axis_tuser`` 24), against 1,074 in release 1.1's column and 512 in the
+  grade's.
+- Flat timing (``make flat-timing-spares``), 51 and 55 checks in the two modes, all passing:
+  SS setup +35.1 ps (inside an instance), west stream +56.3 ps, east stream +51.2 ps; FF
+  hold +6.2 ps (inside an instance), west stream +14.2 ps, east stream +18.0 ps; the slot bus
+  between every pair of neighbours at +54.3 ps or more. Its bad inputs (a 700 ps ``clk``,
+  a west stream budget of 500 ps) are caught (``make flat-timing-spares-fails``).
+- Feed rows (``make column-feed-rows-spares``): one row 0.88% (VDD), two rows (required)
+  0.88%/0.68%, three rows 0.62%/0.29%, 0.30% at the instances.
+
+``signoff run signoff/doppler_column_spares.toml --out build/signoff-column-spares``, started
+before its ``tool:`` row was written, and without ``--record``::
+
+    SIGNOFF FAIL doppler_column_spares (not signed off): 27 passed; failed: sdc, record; not applicable: frozen, antenna, rebuilt, goals, faults
+
+``record`` fails because ``runs/signoff.csv`` holds no row of this configuration yet; the
+release run writes it with ``--record``. The sdc items are those of release 1.1's column
+(input minimum 0.054 ns for APB and 0.170 ns for the streams and scan, east stream maximum
+0.442 of 0.612 ns), and with the row in ``tb/pending`` a run of that check alone
+(``--only sdc``) ends open on it. Bench 13 of 13, gate-level 18 of 18, coverage 99.71% and
+99.29%, mutants 90% and 75%, the same survivors as release 1.1's column.
+
+==================================  ===================  ===================
+Column figure (sign-off)            release 1.1 (017)    release 2.0 (019)
+==================================  ===================  ===================
+Port setup at SS, hold at FF        +31.6, +15.7 ps      +58.7, +6.9 ps
+Power, workload at TT               425.1 mW             421.1 mW
+Drop, VDD and VSS                   0.322%, 0.197%       0.290%, 0.198%
+Hold buffers of the column          1,074                468
+==================================  ===================  ===================
+
 What is open
 ------------
 
