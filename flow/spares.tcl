@@ -545,7 +545,7 @@ set channel_file [open $sites_out]
 foreach line [split [read $channel_file] "\n"] {
     switch -- [lindex $line 0] {
         place { dict set sites "[lindex $line 1] [lindex $line 2]" [lindex $line 3] [lrange $line 4 6] }
-        move - reach { puts $report "spares: $line" }
+        move - centring - reach { puts $report "spares: $line" }
     }
 }
 close $channel_file

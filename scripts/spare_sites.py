@@ -26,12 +26,19 @@ and writes the site of every spare cell. All figures are database units.
    within reach less the cells that only the moved group reached. Groups of a unit that owns
    cells the move brings in are tried first, any group only if none of them gains. It stops
    when no move gains.
+5. Centring: a group's bin is its unit's cells that lie nearer to it than to the unit's
+   other groups. In rounds, each group moves to its bin's centroid, or half way to it, if
+   that brings it at least 0.5 um nearer and every logic cell stays within reach; the rounds
+   end when no group moves (ten at most). The distance from each group to its bin's centroid
+   is reported.
 
 Input lines: "group WIDTH", "cell SUFFIX WIDTH" in group order, "row_height H",
 "channel X0 Y0 X1 Y1", "reach R", "gap Y LEFT RIGHT SITE ORIENT", "logic NAME UNIT CX CY"
 (UNIT "-" for none), "quota UNIT COUNT" in unit order.
-Output lines: "place UNIT INDEX SUFFIX X Y ORIENT", then "move ..." and "reach ..." notes.
+Output lines: "place UNIT INDEX SUFFIX X Y ORIENT", then "move ...", "centring ..." and
+"reach ..." notes.
 """
+import bisect
 import math
 import sys
 
@@ -93,10 +100,10 @@ def reach_sites(data, rows, points, units_of_cell, select):
     """Step 1: the points that the reach needs, each with its unit."""
     height, width = data["row_height"], data["group_width"]
     x0, _, x1, _ = data["channel"]
-    top = max(gap[0] for gap in rows.gaps) + height
-    right = max(gap[2] for gap in rows.gaps)
+    top = max(gap[0] for _, gap in rows.live()) + height
+    right = max(gap[2] for _, gap in rows.live())
     free = numpy.zeros((right // 1000 + 1, top // 1000 + 1))
-    for row_y, left, right_end, _, _ in rows.gaps:
+    for _, (row_y, left, right_end, _, _) in rows.live():
         for a, b in ((left, min(right_end, x0)), (max(left, x1), right_end)):
             column = a // 1000
             while a < b:
@@ -168,12 +175,24 @@ def place_group(rows, cells, width, point, name):
 
 
 class Rows:
-    """Free gaps; placing a span takes it out, removing a group gives it back."""
+    """Free gaps; placing a span takes it out, removing a group gives it back. A gap keeps its
+    index while it lives (a used one is None), and each row y has its list of indices."""
 
     def __init__(self, gaps, channel, row_height):
-        self.gaps = [list(gap) for gap in gaps]
+        self.gaps = []
+        self.by_row = {}
+        for gap in gaps:
+            self.add(list(gap))
+        self.row_ys = sorted(self.by_row)
         self.channel = channel
         self.row_height = row_height
+
+    def add(self, gap):
+        self.gaps.append(gap)
+        self.by_row.setdefault(gap[0], []).append(len(self.gaps) - 1)
+
+    def live(self):
+        return [(index, gap) for index, gap in enumerate(self.gaps) if gap is not None]
 
     def in_channel(self, y, left, right):
         x0, y0, x1, y1 = self.channel
@@ -186,41 +205,60 @@ class Rows:
         return left + ((place - left) // site) * site
 
     def nearest(self, x, y, width):
+        """The gap that holds WIDTH nearest to (X, Y), rows searched outwards from Y; ties go to
+        the lower row, then the lower index."""
         best, best_distance = None, math.inf
-        for index, gap in enumerate(self.gaps):
-            row_y, left, right = gap[0], gap[1], gap[2]
-            if right - left < width:
-                continue
-            place = self.fit(gap, x, width)
-            if self.in_channel(row_y, place, place + width):
-                continue
-            distance = abs(place + width / 2 - x) + abs(row_y + self.row_height / 2 - y)
-            if distance < best_distance:
-                best, best_distance = (index, place), distance
-        return best
+        middle = bisect.bisect_left(self.row_ys, y - self.row_height / 2)
+        below, above = middle - 1, middle
+        while below >= 0 or above < len(self.row_ys):
+            down = abs(self.row_ys[below] + self.row_height / 2 - y) if below >= 0 else math.inf
+            up = abs(self.row_ys[above] + self.row_height / 2 - y) if above < len(self.row_ys) else math.inf
+            if min(down, up) >= best_distance:
+                break
+            if down <= up:
+                row_y, below = self.row_ys[below], below - 1
+            else:
+                row_y, above = self.row_ys[above], above + 1
+            for index in self.by_row[row_y]:
+                gap = self.gaps[index]
+                if gap is None or gap[2] - gap[1] < width:
+                    continue
+                place = self.fit(gap, x, width)
+                if self.in_channel(row_y, place, place + width):
+                    continue
+                distance = abs(place + width / 2 - x) + abs(row_y + self.row_height / 2 - y)
+                if distance < best_distance or (distance == best_distance and (row_y, index) < best[2]):
+                    best, best_distance = (index, place, (row_y, index)), distance
+        return best[:2] if best else None
 
     def take(self, index, place, width):
         row_y, left, right, site, orient = self.gaps[index]
-        pieces = []
-        if place > left:
-            pieces.append([row_y, left, place, site, orient])
+        self.gaps[index] = [row_y, left, place, site, orient] if place > left else None
         if right > place + width:
-            pieces.append([row_y, place + width, right, site, orient])
-        self.gaps[index:index + 1] = pieces
+            self.add([row_y, place + width, right, site, orient])
         return row_y, orient
+
+    def occupy(self, row_y, left, width):
+        """Take the span [LEFT, LEFT + WIDTH) of the row at ROW_Y out of its gap."""
+        for index in self.by_row.get(row_y, []):
+            gap = self.gaps[index]
+            if gap is not None and gap[1] <= left and left + width <= gap[2]:
+                return self.take(index, left, width)
+        raise SystemExit("spare_sites: span %d+%d of row %d is not free" % (left, width, row_y))
 
     def give(self, row_y, left, right, site, orient):
         """Return a span, joined to the gaps that touch it in its row."""
-        for gap in list(self.gaps):
-            if gap[0] != row_y:
+        for index in self.by_row[row_y]:
+            gap = self.gaps[index]
+            if gap is None:
                 continue
             if gap[2] == left:
                 left = gap[1]
-                self.gaps.remove(gap)
+                self.gaps[index] = None
             elif gap[1] == right:
                 right = gap[2]
-                self.gaps.remove(gap)
-        self.gaps.append([row_y, left, right, site, orient])
+                self.gaps[index] = None
+        self.add([row_y, left, right, site, orient])
 
 
 def group_sites(cells, place, row_y, orient):
@@ -241,7 +279,7 @@ def best_move(rows, cells, groups, centres, points, units_of_cell, uncovered, on
     """The best move of one group to a whole-group site within reach of WORST, or None."""
     wx, wy = worst
     best = None
-    for index, gap in enumerate(rows.gaps):
+    for index, gap in rows.live():
         row_y, left, right, site, orient = gap
         centre_y = row_y + height / 2
         if right - left < width or abs(centre_y - wy) > reach:
@@ -267,6 +305,71 @@ def best_move(rows, cells, groups, centres, points, units_of_cell, uncovered, on
                 if net > 0 and (best is None or key > best[0]):
                     best = (key, number, row_y, place)
     return best
+
+
+def bin_offset(groups, number, members, height):
+    """A group's bin (its unit's cells, MEMBERS, nearer to it than to the unit's other groups):
+    the bin's centroid, the distance from the group's centroid to it, and the bin's size."""
+    group = groups[number]
+    mine = [index for index, other in enumerate(groups) if other["unit"] == group["unit"]]
+    own = numpy.array([centre_of(groups[index]["sites"], height) for index in mine])
+    nearest = ((members[:, None, :] - own[None, :, :]) ** 2).sum(axis=2).argmin(axis=1)
+    bin_cells = members[nearest == mine.index(number)]
+    if len(bin_cells) == 0:
+        return None, 0.0, 0
+    target = tuple(bin_cells.mean(axis=0))
+    centre = own[mine.index(number)]
+    return target, math.hypot(target[0] - centre[0], target[1] - centre[1]), len(bin_cells)
+
+
+def bin_offsets(groups, points, units_of_cell, height):
+    members = {unit: points[units_of_cell == unit] for unit in set(group["unit"] for group in groups)}
+    return [bin_offset(groups, number, members[group["unit"]], height) for number, group in enumerate(groups)]
+
+
+def centring(rows, cells, width, height, site_of, groups, points, units_of_cell, reach, out):
+    """Step 5: each group moves to the centroid of its bin of the unit's cells, or half way, as
+    long as every logic cell stays within reach; rounds until no group moves."""
+    def reached(centres):
+        distance = numpy.hypot(points[:, None, 0] - centres[None, :, 0], points[:, None, 1] - centres[None, :, 1])
+        return bool((distance.min(axis=1) <= reach).all())
+
+    members = {unit: points[units_of_cell == unit] for unit in set(group["unit"] for group in groups)}
+    for round_number in range(1, 11):
+        moved = 0
+        for number, group in enumerate(groups):
+            target, offset, _ = bin_offset(groups, number, members[group["unit"]], height)
+            if target is None or offset <= 1000:
+                continue
+            old_sites = group["sites"]
+            current = centre_of(old_sites, height)
+            for fraction in (1.0, 0.5):
+                point = (current[0] + fraction * (target[0] - current[0]), current[1] + fraction * (target[1] - current[1]))
+                for _, x, row_y, orient, cell_width in old_sites:
+                    rows.give(row_y, x, x + cell_width, site_of[row_y], orient)
+                new_sites = place_group(rows, cells, width, point, "spare_%s_%d" % (group["unit"], group["index"]))
+                new_centre = centre_of(new_sites, height)
+                group["sites"] = new_sites
+                centres = numpy.array([centre_of(other["sites"], height) for other in groups])
+                closer = math.hypot(target[0] - new_centre[0], target[1] - new_centre[1]) < offset - 500
+                if closer and reached(centres):
+                    moved += 1
+                    break
+                for _, x, row_y, orient, cell_width in new_sites:
+                    rows.give(row_y, x, x + cell_width, site_of[row_y], orient)
+                for _, x, row_y, orient, cell_width in old_sites:
+                    rows.occupy(row_y, x, cell_width)
+                group["sites"] = old_sites
+        out.write("centring round %d: %d groups moved towards their bins' centroids\n" % (round_number, moved))
+        if moved == 0:
+            break
+    offsets = bin_offsets(groups, points, units_of_cell, height)
+    values = sorted(offset for _, offset, _ in offsets)
+    worst = max(range(len(groups)), key=lambda number: offsets[number][1])
+    out.write("centring result: a group's centroid lies %.1f um from its bin's centroid at the median, %d over 5 um, "
+              "the farthest spare_%s_%d at %.1f um with %d cells in its bin\n"
+              % (values[len(values) // 2] / 1000, sum(1 for value in values if value > 5000),
+                 groups[worst]["unit"], groups[worst]["index"], offsets[worst][1] / 1000, offsets[worst][2]))
 
 
 def main():
@@ -323,14 +426,16 @@ def main():
         old = centre_of(group["sites"], height)
         for suffix, x, site_y, orient, cell_width in group["sites"]:
             rows.give(site_y, x, x + cell_width, site_of[site_y], orient)
-        spot = [i for i, gap in enumerate(rows.gaps) if gap[0] == row_y and gap[1] <= place and gap[2] >= place + width]
-        row_y, orient = rows.take(spot[0], place, width)
+        row_y, orient = rows.occupy(row_y, place, width)
         group["sites"] = group_sites(cells, place, row_y, orient)
         new = centre_of(group["sites"], height)
         moves += 1
         out.write("move spare_%s_%d from %.2f %.2f to %.2f %.2f um, %d cells brought within reach\n"
                   % (group["unit"], group["index"], old[0] / 1000, old[1] / 1000, new[0] / 1000, new[1] / 1000,
                      best[0][1]))
+
+    # 5: centring
+    centring(rows, cells, width, height, site_of, groups, points, units_of_cell, reach, out)
 
     centres = numpy.array([centre_of(group["sites"], height) for group in groups])
     distance = numpy.hypot(points[:, None, 0] - centres[None, :, 0], points[:, None, 1] - centres[None, :, 1])
