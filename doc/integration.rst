@@ -141,7 +141,7 @@ spare flop joins its clock pin to a leaf net of the clock and gated branch of th
 that its logic drives, found by query and not merely the nearest, and stitches it into a chain
 of that clock ("Patches", section "Base layers"). Its column,
 ``doppler_column_spares``, places eight instances with each drawing 52.6 mW with the workload
-at TT. The figures are from run 019, a development run; release 2.0 is not released until its
+at TT. The figures are from run 020, a development run; release 2.0 is not released until its
 release run.
 
 Outline and pins
