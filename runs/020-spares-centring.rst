@@ -77,3 +77,38 @@ spare-count bad inputs; the spare report (65 groups in 10 units, farthest logic 
 19.43 um, utilization 53.592%, five clock branches) and its bad input; the Liberty
 comparison, largest 7.93 ps at SS, 6.03 ps at TT and 4.55 ps at FF, again on ``clk`` to
 ``scan_out[1]``, and its bad input.
+
+Column of release 2.0
+---------------------
+
+Rebuilt on the centred block: 472 hold buffers (all at instance inputs from the column's
+stream and scan ports; release 1.1's column has 1,074). Flat timing (``make
+flat-timing-spares``) passes its 51 and 55 checks: SS setup +35.1 ps inside an instance,
+west stream +55.2 ps, east stream +50.2 ps; FF hold +6.2 ps inside an instance, streams
++13.4 and +17.2 ps; slot bus +54.6 ps or more between every pair of neighbours. Its bad
+inputs are caught. Feed rows: two rows 0.88% and 0.68%, three rows 0.62% and 0.29% (0.30%
+at the instances).
+
+``signoff run signoff/doppler_column_spares.toml --out build/signoff-column-spares``, with
+its ``tool:`` row in ``tb/pending`` and without ``--record``::
+
+    SIGNOFF FAIL doppler_column_spares (not signed off): 27 passed; failed: record; open: sdc; not applicable: frozen, antenna, rebuilt, goals, faults
+
+``record`` fails only because ``runs/signoff.csv`` has no row of this configuration, which
+the release run writes. Bench 13 of 13, gate-level 18 of 18, coverage 99.71% and 99.29%,
+mutants 90% and 75% with release 1.1's column's survivors.
+
+==================================  ===================  ===================
+Column figure (sign-off)            release 1.1 (017)    release 2.0 (020)
+==================================  ===================  ===================
+Port setup at SS, hold at FF        +31.6, +15.7 ps      +59.2, +6.9 ps
+Power, workload at TT               425.1 mW             421.1 mW
+Drop, VDD and VSS                   0.322%, 0.197%       0.292%, 0.197%
+Hold buffers of the column          1,074                472
+==================================  ===================  ===================
+
+What is open
+------------
+
+- Four groups stay over 5 um from their bin's centroid (the farthest 14.6 um).
+- The release run of 2.0 from a clean checkout, with ``--record``.
