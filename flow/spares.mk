@@ -25,7 +25,7 @@ $(BUILD)/released/doppler.odb: $(BUILD)/released/inputs.sha256
 	cp $(SPARES_FROM)/eco/doppler.odb $@
 endif
 
-.PHONY: spares spares-equivalence spares-liberty spares-liberty-fails spares-checks spares-floorplan-check spares-floorplan-check-fails spares-clock-check-fails \
+.PHONY: spares spares-leakage spares-equivalence spares-liberty spares-liberty-fails spares-checks spares-floorplan-check spares-floorplan-check-fails spares-clock-check-fails \
 	spare-report spare-report-fails spares-picture
 
 # LAYOUT
@@ -113,6 +113,13 @@ spares-liberty-fails: $(SPARES_BUILD)/views/doppler_ss.lib
 	grep -q '^FAIL arc m_axis_tvalid/.* differs by 11.00 ps' $$log \
 		|| { echo "FAIL no line 'FAIL arc m_axis_tvalid/... differs by 11.00 ps' in $$log"; exit 1; }; \
 	echo "PASS caught: $$(grep -m1 '^FAIL arc' $$log)"
+
+# LEAKAGE
+# Release 2.0's leakage at TT against release 1.1's, split into the SRAMs, the downsized cells,
+# the spares and the other cells, from the two sign-off runs' power tables (run both first).
+spares-leakage:
+	python3 scripts/leakage_split.py $(SIGNOFF_OUT)/doppler-eco/power/instances.tsv \
+		$(SIGNOFF_OUT)/doppler_spares/power/instances.tsv
 
 # OWN CHECKS
 spares-checks:
