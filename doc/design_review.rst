@@ -297,8 +297,8 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
        against the spares placed (run 018: 39.5 um2 freed for 41 groups, in
        the first attempt; runs 019 and 020: with the second attempt 156.8 um2
        freed, 65 groups; no end fell under 130 ps through a downsized cell in
-       any)
-     - passes on the development build (run 020); the release run is to come
+       any; run 021, the release run: the same)
+     - passes (run 021)
    * - SR-2
      - A fix flop joined to the nearest clock leaf takes the wrong clock or
        gate: ``pclk`` and ``clk`` leaves mix in the west band, and gated
@@ -307,7 +307,7 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
      - A fix joins the leaf of the clock and gated branch of the registers
        that its logic drives, found by query, and a chain of that clock; the
        spare report lists the nearest leaf of every branch for each group.
-     - the spare report's leaf table (written in runs 018 to 020); the
+     - the spare report's leaf table (written in runs 018 to 021); the
        first metal-only fix
      - open
    * - SR-3
@@ -317,8 +317,8 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
      - Sign-off's equivalence and the project's proof of the routed netlist
        against release 1.1's RTL must pass with the spares in.
      - ``make spares-equivalence`` and sign-off of ``doppler_spares`` (runs
-       018 to 020)
-     - passes on the development build (run 020)
+       018 to 021)
+     - passes (run 021)
    * - SR-4
      - The full-scan rule fails on 65 unchained spare flops, or is loosened
        blindly.
@@ -326,8 +326,8 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
      - The floorplan and scan check exempts ``spare_*`` flops by name and
        count, and every other flop stays in a chain.
      - ``make spares-floorplan-check`` and its bad input
-       (``make spares-floorplan-check-fails``), runs 018 to 020
-     - passes on the development build (run 020)
+       (``make spares-floorplan-check-fails``), runs 018 to 021
+     - passes (run 021)
    * - SR-5
      - Listing the used spares as exceptions of a metal-only fix would let
        them be swapped or moved unseen.

@@ -92,7 +92,7 @@ released, would need cells to be there from the start:
 * a list of the spare cells with their locations
 * a sign-off that checks the base layers against the release
 
-Release 2.0 (in development) adds these to release 1.1's block (below).
+Release 2.0 adds these to release 1.1's block (below).
 
 Release 1.2: the 1.2 GHz grade
 ------------------------------
@@ -130,7 +130,7 @@ the routing layers alone. It keeps release 1.1's function, outline, pins, pin or
 grid and clock tree; released cells keep their sites, and 4,452 of them are one to eight
 sizes smaller, which pays for the spares' area. Its abstract and pin order are the same files
 as release 1.1's (the same SHA-256, checked by its manifest), so it fits the same column slot,
-and its Liberty views are within 10 ps of release 1.1's at SS, TT and FF (8.1 ps at most, on
+and its Liberty views are within 10 ps of release 1.1's at SS, TT and FF (7.93 ps at most, at SS, on
 ``clk`` to ``scan_out[1]``, faster). ``make handoff`` builds its views into
 ``build/doppler-spares/handoff`` with one more file, ``spares.csv``: every spare cell with its
 cell, place, unit and the nearest leaf net of each clock and gated branch. A group is one
@@ -141,8 +141,7 @@ spare flop joins its clock pin to a leaf net of the clock and gated branch of th
 that its logic drives, found by query and not merely the nearest, and stitches it into a chain
 of that clock ("Patches", section "Base layers"). Its column,
 ``doppler_column_spares``, places eight instances with each drawing 52.6 mW with the workload
-at TT. The figures are from run 020, a development run; release 2.0 is not released until its
-release run.
+at TT. The figures are from run 021, release 2.0's release run.
 
 Outline and pins
 ----------------

@@ -154,7 +154,7 @@ the die to rewire, which the layout flow would have to provide from the start:
 * ``base_layers`` in the keep list of the ``[frozen]`` table, so that sign-off checks that the
   base layers are as released
 
-Release 2.0, in development, provides 65 spare groups ("Back end", section "Spare cells
+Release 2.0 provides 65 spare groups ("Back end", section "Spare cells
 (release 2.0)"): each holds a scan flop, eight gates and a buffer, tied off, and its own tie
 cells, named ``spare_<unit>_<index>_<cell>``. ``make handoff`` (``make handoff-2.0``) lists
 them with their places and the nearest leaf net of every clock branch (``spares.csv``).

@@ -70,18 +70,31 @@ doppler_column_1200,setup_slack_ns,0.020898
 doppler_column_1200,synth_cells,0
 doppler_column_1200,timed_endpoints,4112
 doppler_column_1200,wire_length_um,56198.3
+doppler_column_spares,cell_area_um2,217.271
+doppler_column_spares,core_area_um2,194063
+doppler_column_spares,die_area_um2,194063
+doppler_column_spares,excepted_endpoints,64
+doppler_column_spares,exceptions,6
+doppler_column_spares,hold_slack_ns,0.006913
+doppler_column_spares,max_delays_ns,0.941
+doppler_column_spares,period_ns,0.941
+doppler_column_spares,power_mw,421.097
+doppler_column_spares,setup_slack_ns,0.059205
+doppler_column_spares,synth_cells,0
+doppler_column_spares,timed_endpoints,4112
+doppler_column_spares,wire_length_um,56163.5
 doppler_spares,bench_group_cycles,512.84
 doppler_spares,bench_profile_cycles,5641.22
-doppler_spares,cell_area_um2,7550.3
+doppler_spares,cell_area_um2,7460.72
 doppler_spares,core_area_um2,22120.5
 doppler_spares,die_area_um2,22120.5
 doppler_spares,excepted_endpoints,536
 doppler_spares,exceptions,16
-doppler_spares,hold_slack_ns,0.006104
+doppler_spares,hold_slack_ns,0.00618
 doppler_spares,max_delays_ns,0.941
 doppler_spares,period_ns,0.941
-doppler_spares,power_mw,53.0843
-doppler_spares,setup_slack_ns,0.037783
+doppler_spares,power_mw,52.5802
+doppler_spares,setup_slack_ns,0.03711
 doppler_spares,synth_cells,48788
 doppler_spares,timed_endpoints,31608
-doppler_spares,wire_length_um,294081
+doppler_spares,wire_length_um,294679
