@@ -107,7 +107,8 @@ Release 2.0's own checks:
 Leakage
 -------
 
-``make spares-leakage`` (added after this run, run on this run's power tables) splits the
+``make spares-leakage`` (committed after eadccd8, and run by hand on this run's power tables
+once ``make signoff`` had ended) splits the
 leakage at TT by kind of instance, in uW::
 
     part          before uW   after uW  change uW  instances
@@ -209,6 +210,8 @@ What failed or stayed open
 - ``record`` reads "not applicable" in the runs with ``--record`` (release 1.2, release 2.0
   and the three columns), which wrote their figures and compared none; release 1.0's and
   release 1.1's runs compared theirs and passed.
+- CI did not run on eadccd8 itself; it passed on a clean clone of 339141f, which adds the
+  leakage script, this record and the documents (17 of 17 steps, 770 s).
 - Nothing else failed. The weaknesses of release 2.0 found in its development stand: the
   recovery changes far more cells than the spares need (4,452 resized, 156.8 um2 freed for
   74.9 um2, 10,964 nets rerouted), and four groups stay over 5 um from their bin's centroid
