@@ -129,10 +129,12 @@ include ci.mk
 include flow/simchecks.mk
 include flow/grade.mk
 include flow/spares.mk
+include flow/fix.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/column.mk
 include flow/column_feed.mk
 include flow/column_1200.mk
 include flow/column_spares.mk
+include flow/column_write_refused.mk
 include flow/signoff.mk

@@ -307,3 +307,183 @@ assume. The error flop's D has 385 ps of setup at SS (425 ps in release 1.0) and
 hold at FF (55.6 ps). The paths through the twelve nets lost up to 24.8 ps of setup at SS
 (``access_address[1]``, from 250.2 to 225.4 ps) and keep at least 196.7 ps, and their hold at
 FF rose from at least 18.3 to at least 23.3 ps.
+
+Patch write_refused_flag
+------------------------
+
+From release 2.1 bit 5 of ``STATUS``, ``WRITE_REFUSED``, is set in the cycle in which the
+register file refuses a write (an unlisted address, or a read-only register as in release
+1.1), and cleared by writing 1 to it or by ``rst_n``. The chip's system bus completes a posted
+write before the APB access ends, so software polls this flag to learn of a refused write
+("Doppler estimator macro: interface", section "Registers"). The patch is stacked on
+``ro_write_error``: its diffs apply to the copy after that patch's diffs, and its layout
+starts from release 2.0's final routed database (``build/doppler-spares``), fill included. It
+is the first metal-only fix: it uses release 2.0's spare cells and changes wires and vias on
+M1 to M6 and V1 to V5 only.
+
+======================  ========================================================================
+File                    Content
+======================  ========================================================================
+``rtl.patch``           ``status`` and ``status_events`` six bits wide, with
+                        ``write_refused = pending && access_write && refused``, where
+                        ``refused`` is the condition that sets ``response_error``
+``model.patch``         the model of the patched copy
+``bench.patch``         the bench of the patched copy
+``column_bench.patch``  the column's bench of the patched copy
+``patch.tcl``           the same change made from spare cells in release 2.0's final database
+``spares.txt``          the spare cells that the fix uses, and the register that the used flop
+                        holds
+======================  ========================================================================
+
+The function
+~~~~~~~~~~~~
+
+The flag's next state and its read term are, with ``error_next`` the D of
+``response_error``, which during ``pending`` holds the refusal::
+
+    next = !rst & (pending & access_write & error_next | flag & !(write_status & data[5]))
+    read_data[5] next = old read_data[5] next | pending & (address == STATUS) & flag
+
+A refused write is never a write to ``STATUS``, so the set and the clear cannot meet. The
+read term is ORed behind the read-data flop's hold multiplexer: while ``pending`` is low the
+term is 0 and the flop keeps its value as before.
+
+How the objects are found
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``patch.tcl`` uses the queries of ``flow/metal_procs.tcl`` and finds every object from the
+register names of the RTL. It writes what it found and every connection that it made to
+``eco/changes.rpt`` of the patch build.
+
+* Registers: the five ``u_reg_file.status[*]`` flops, ``pending``, ``access_write``,
+  ``access_data[5]``, ``response_error`` and ``response_read_data[5]``, by name.
+* Clock leaf: the one net on the clock pins of the five status flops,
+  ``clknet_leaf_3_clk``. It is a leaf of the ungated ``clk``, which runs in every cycle in
+  which the flag can change. The nearest leaf is not taken as such (design review SR-2).
+* Write strobe and address decode: ``pending & access_write`` is a NOR2 of the two flops' QN
+  nets (release 1.1's patch added a second one). The ``STATUS`` write strobe is the AND2 of
+  such a net and an address decode, found within three gates of every status flop's D, and
+  the AND2's other input is the decode of ``STATUS``.
+* Reset: the inputs of the status flops' next-state gates that lead back to
+  ``rst_registers`` through inverters and buffers only are ``net162`` (bits 1, 2 and 4) and
+  ``net163`` (bits 0 and 3, through the inverter ``rebuffer163`` from ``net162``). The flag
+  takes ``net162``, through which the other passes, active high. In test mode this reset
+  comes from the pin as for every other flop. Had the net carried wires on a held layer, the
+  query would have walked up the inverter and buffer path to the first net without.
+* Spare groups: the register file's group nearest to the status flops (``spare_reg_file_3``,
+  about 4 um away) takes the flop and its next-state logic; of the others, the group nearest
+  to ``response_read_data[5]`` (``spare_reg_file_1``, about 9 um from it) takes the read term.
+* Scan: the flop joins the chain that holds the status flops between the two consecutive
+  flops of that chain that make the shortest detour through it, ``status[1]`` and
+  ``status[4]``. It takes ``status[1]``'s output net on its SI, gives its QN to ``status[4]``'s
+  SI, and takes ``status[4]``'s scan enable net. The chain grows by one flop, and its
+  ``scan_out`` flop and every other chain stay.
+
+Change list
+~~~~~~~~~~~
+
+The connections that ``patch.tcl`` made, as it wrote them (run 022)::
+
+    connect spare_reg_file_3_sdfh/QN (SDFHx1_ASAP7_75t_L) to write_refused_flag_n
+    disconnect spare_reg_file_3_inv_0/A from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_inv_0/A (INVx1_ASAP7_75t_L) to write_refused_flag_n
+    connect spare_reg_file_3_inv_0/Y (INVx1_ASAP7_75t_L) to write_refused_flag
+    disconnect spare_reg_file_3_inv_1/A from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_inv_1/A (INVx1_ASAP7_75t_L) to _001015_
+    connect spare_reg_file_3_inv_1/Y (INVx1_ASAP7_75t_L) to write_refused_data_5
+    disconnect spare_reg_file_3_nand2_0/A from tie net spare_reg_file_3_high
+    connect spare_reg_file_3_nand2_0/A (NAND2xp5_ASAP7_75t_L) to _037464_
+    disconnect spare_reg_file_3_nand2_0/B from tie net spare_reg_file_3_high
+    connect spare_reg_file_3_nand2_0/B (NAND2xp5_ASAP7_75t_L) to write_refused_data_5
+    connect spare_reg_file_3_nand2_0/Y (NAND2xp5_ASAP7_75t_L) to write_refused_kept
+    disconnect spare_reg_file_3_nor2_0/A from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_nor2_0/A (NOR2xp33_ASAP7_75t_L) to _007465_
+    disconnect spare_reg_file_3_nor2_0/B from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_nor2_0/B (NOR2xp33_ASAP7_75t_L) to _007516_
+    connect spare_reg_file_3_nor2_0/Y (NOR2xp33_ASAP7_75t_L) to write_refused_write
+    disconnect spare_reg_file_3_aoi22/A1 from tie net spare_reg_file_3_high
+    connect spare_reg_file_3_aoi22/A1 (AOI22xp5_ASAP7_75t_L) to write_refused_write
+    disconnect spare_reg_file_3_aoi22/A2 from tie net spare_reg_file_3_high
+    connect spare_reg_file_3_aoi22/A2 (AOI22xp5_ASAP7_75t_L) to ro_write_error_d
+    disconnect spare_reg_file_3_aoi22/B1 from tie net spare_reg_file_3_high
+    connect spare_reg_file_3_aoi22/B1 (AOI22xp5_ASAP7_75t_L) to write_refused_flag
+    disconnect spare_reg_file_3_aoi22/B2 from tie net spare_reg_file_3_high
+    connect spare_reg_file_3_aoi22/B2 (AOI22xp5_ASAP7_75t_L) to write_refused_kept
+    connect spare_reg_file_3_aoi22/Y (AOI22xp5_ASAP7_75t_L) to write_refused_next_n
+    disconnect spare_reg_file_3_nor2_1/A from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_nor2_1/A (NOR2xp33_ASAP7_75t_L) to net162
+    disconnect spare_reg_file_3_nor2_1/B from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_nor2_1/B (NOR2xp33_ASAP7_75t_L) to write_refused_next_n
+    connect spare_reg_file_3_nor2_1/Y (NOR2xp33_ASAP7_75t_L) to write_refused_next
+    disconnect spare_reg_file_3_sdfh/D from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_sdfh/D (SDFHx1_ASAP7_75t_L) to write_refused_next
+    disconnect spare_reg_file_3_sdfh/CLK from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_sdfh/CLK (SDFHx1_ASAP7_75t_L) to clknet_leaf_3_clk
+    disconnect spare_reg_file_3_sdfh/SE from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_sdfh/SE (SDFHx1_ASAP7_75t_L) to scan_enable_0_2391967
+    disconnect spare_reg_file_3_sdfh/SI from tie net spare_reg_file_3_low
+    connect spare_reg_file_3_sdfh/SI (SDFHx1_ASAP7_75t_L) to _000162_
+    disconnect u_reg_file.status\[4\]$_DFF_P_/SI from net _000162_
+    connect u_reg_file.status\[4\]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) to write_refused_flag_n
+    disconnect spare_reg_file_1_nand2_0/A from tie net spare_reg_file_1_high
+    connect spare_reg_file_1_nand2_0/A (NAND2xp5_ASAP7_75t_L) to _036774_
+    disconnect spare_reg_file_1_nand2_0/B from tie net spare_reg_file_1_high
+    connect spare_reg_file_1_nand2_0/B (NAND2xp5_ASAP7_75t_L) to write_refused_flag
+    connect spare_reg_file_1_nand2_0/Y (NAND2xp5_ASAP7_75t_L) to write_refused_read_n
+    disconnect spare_reg_file_1_nor2_0/A from tie net spare_reg_file_1_low
+    connect spare_reg_file_1_nor2_0/A (NOR2xp33_ASAP7_75t_L) to _007465_
+    disconnect spare_reg_file_1_nor2_0/B from tie net spare_reg_file_1_low
+    connect spare_reg_file_1_nor2_0/B (NOR2xp33_ASAP7_75t_L) to write_refused_read_n
+    connect spare_reg_file_1_nor2_0/Y (NOR2xp33_ASAP7_75t_L) to write_refused_read
+    disconnect spare_reg_file_1_nor2_1/A from tie net spare_reg_file_1_low
+    connect spare_reg_file_1_nor2_1/A (NOR2xp33_ASAP7_75t_L) to _049821_
+    disconnect spare_reg_file_1_nor2_1/B from tie net spare_reg_file_1_low
+    connect spare_reg_file_1_nor2_1/B (NOR2xp33_ASAP7_75t_L) to write_refused_read
+    connect spare_reg_file_1_nor2_1/Y (NOR2xp33_ASAP7_75t_L) to write_refused_read_data_n
+    disconnect spare_reg_file_1_inv_0/A from tie net spare_reg_file_1_low
+    connect spare_reg_file_1_inv_0/A (INVx1_ASAP7_75t_L) to write_refused_read_data_n
+    connect spare_reg_file_1_inv_0/Y (INVx1_ASAP7_75t_L) to write_refused_read_data
+    disconnect u_reg_file.response_read_data\[5\]$_DFFE_PP_/D from net _049821_
+    connect u_reg_file.response_read_data\[5\]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) to write_refused_read_data
+
+Eleven spares are used (``spares.txt``): the group's flop, both inverters, a NAND2, both
+NOR2 and the AOI22 of ``spare_reg_file_3``, and a NAND2, both NOR2 and an inverter of
+``spare_reg_file_1``. Every other spare input stays on its tie net. No cell is added,
+removed, moved or resized, and fill stays. The spares keep their names and their dont-touch
+marks.
+
+Held layers
+~~~~~~~~~~~
+
+The router also moves wires of nets that a change does not touch, and neither the wire type
+FIXED nor dont-touch stops it. The changed nets are therefore routed in a session of their
+own (``flow/metal_route.tcl``) on the patched DEF, in which every other net has its wires
+turned into special wiring, which the router keeps as it is. The changed nets route on M2 to
+M6 alone. ``scripts/def_splice.py`` then takes their wires from that session's DEF into the
+patched DEF, checking that each has the same connections in both, and the spliced DEF is read
+back as the routed database (``flow/metal_load.tcl``), where the spares get their dont-touch
+marks again. A DEF written from the released database and read back is the same file, byte
+for byte, so the splice changes nothing else. ``patch.tcl`` fails if a changed net had wires
+on a held layer before the change.
+
+26 nets are rerouted:
+
+=====================================  =====  ================================================
+Kind                                   Nets   Names
+=====================================  =====  ================================================
+new nets of the flag and read term     11     ``write_refused_*``
+tie nets of the two groups             4      ``spare_reg_file_1_low``, ``_1_high``,
+                                              ``spare_reg_file_3_low``, ``_3_high``
+register outputs with a new load       4      QN of ``pending``, ``access_write``,
+                                              ``access_data[5]`` and ``status[1]`` (the scan
+                                              link)
+logic nets with a new load             4      the write strobe, the ``STATUS`` decode, the
+                                              error flop's D and the reset
+read data bit 5                        1      the former D of ``response_read_data[5]``
+clock leaf                             1      ``clknet_leaf_3_clk``, one sink more
+scan enable                            1      the scan enable net of ``status[4]``
+=====================================  =====  ================================================
+
+``make fix-layers`` counts the nets changed on each layer from the two final DEFs: M1 to M6
+and V1 to V5 change, and M7, M8, M9 and V6 to V8 show no difference, nor does any cell's
+master or place. Its bad input moves one M7 wire by 80 nm (``make fix-layers-fails``).

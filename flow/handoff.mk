@@ -12,18 +12,25 @@ HANDOFF_RELEASE ?= 1.0
 HANDOFF_PATCH ?=
 HANDOFF_GRADE ?=
 HANDOFF_SPARES ?=
+HANDOFF_FIX ?=
 
-.PHONY: handoff handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 handoff-build handoff-cases
+.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 handoff-build handoff-cases
 
 # RELEASES
-# Release 2.0 is release 1.1's base with spare cells, and release 1.2 the 1.2 GHz grade closed
-# from release 1.1; both must equal release 1.1's abstract and pin order. Release 1.1 is the
+# Release 2.1 is the metal-only fix on release 2.0, whose abstract and pin order it must equal,
+# and its manifest names the layers that changed and marks the used spares. Release 2.0 is
+# release 1.1's base with spare cells, and release 1.2 the 1.2 GHz grade closed from release
+# 1.1; both must equal release 1.1's abstract and pin order. Release 1.1 is the
 # patch build of RELEASE_PATCH, and release 1.0's views stay buildable from the released build.
 handoff-1.2:
 	$(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RELEASED=$(GRADE_FROM) HANDOFF_RELEASE=1.2 \
 		HANDOFF_PATCH=release-1.1 HANDOFF_GRADE=doppler_1200 handoff-build
 
-handoff handoff-2.0:
+handoff handoff-2.1: fix-layers
+	$(MAKE) --no-print-directory BUILD=$(FIX_BUILD) RELEASED=$(SPARES_BUILD) PATCH=$(FIX_PATCH) HANDOFF_RELEASE=2.1 \
+		HANDOFF_PATCH=release-2.0 HANDOFF_SPARES=1 HANDOFF_FIX=$(FIX_PATCH) handoff-build
+
+handoff-2.0:
 	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) RELEASED=$(SPARES_FROM) HANDOFF_RELEASE=2.0 \
 		HANDOFF_PATCH=release-1.1 HANDOFF_SPARES=1 handoff-build
 
@@ -88,9 +95,10 @@ $(HANDOFF)/check_views.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/views/d
 	mv $(HANDOFF_WORK)/check_views.rpt $@
 
 # SPARE LIST
-$(HANDOFF)/spares.csv: $(FINAL)/doppler.odb scripts/spare_report.py
+# A fix's list marks the spares that it uses, which must be those of its configuration.
+$(HANDOFF)/spares.csv: $(FINAL)/doppler.odb scripts/spare_report.py $(if $(HANDOFF_FIX),$(FIX_SPARES))
 	@mkdir -p $(HANDOFF_WORK)
-	$(SPARE_REPORT) --list $@ $(FINAL)/doppler.def $(HANDOFF_WORK)/spares.rpt $(SPARE_LEFS)
+	$(SPARE_REPORT) --list $@ $(if $(HANDOFF_FIX),--used $(FIX_SPARES)) $(FINAL)/doppler.def $(HANDOFF_WORK)/spares.rpt $(SPARE_LEFS)
 
 # PIN ORDER
 $(HANDOFF)/doppler_pins.csv: $(PINS) $(FINAL)/doppler.odb scripts/handoff_pins.py
@@ -105,8 +113,11 @@ $(RELEASED_PINS): $(PINS) $(RELEASED)/finish/doppler.def scripts/handoff_pins.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_pins.py $(PINS) $(RELEASED)/finish/doppler.def $@
 
-$(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py $(if $(HANDOFF_PATCH),$(RELEASED_PINS))
-	SDC_PREFIX=$(SDC_PREFIX) HANDOFF_GRADE=$(HANDOFF_GRADE) HANDOFF_SPARES=$(HANDOFF_SPARES) python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
+$(HANDOFF)/manifest.json: $(HANDOFF_FILES) scripts/handoff_manifest.py $(if $(HANDOFF_PATCH),$(RELEASED_PINS)) \
+		$(if $(HANDOFF_FIX),$(BUILD)/layers.rpt)
+	SDC_PREFIX=$(SDC_PREFIX) HANDOFF_GRADE=$(HANDOFF_GRADE) HANDOFF_SPARES=$(HANDOFF_SPARES) \
+		HANDOFF_FIX=$(HANDOFF_FIX) $(if $(HANDOFF_FIX),HANDOFF_LAYERS=$(BUILD)/layers.rpt) \
+		python3 scripts/handoff_manifest.py write $(BUILD) $(HANDOFF) $(HANDOFF_RELEASE) \
 		$(if $(HANDOFF_PATCH),$(HANDOFF_PATCH) $(RELEASED)/views/doppler.lef $(RELEASED_PINS))
 
 # BAD INPUTS

@@ -3,7 +3,9 @@
        scripts/handoff_manifest.py verify HANDOFF_DIR [BUILD_DIR]
 SDC_PREFIX names the constraints' prefix (constraints/doppler_ by default), and HANDOFF_GRADE
 the grade, if any, whose PATCH argument is then the release that it was closed from. With
-HANDOFF_SPARES set, the release is a spare-cell base on PATCH and lists its spares."""
+HANDOFF_SPARES set, the release is a spare-cell base on PATCH and lists its spares. With
+HANDOFF_FIX set as well, it is that metal-only fix on PATCH, and HANDOFF_LAYERS names the
+report of the layers that changed from PATCH's layout."""
 import hashlib
 import json
 import os
@@ -18,6 +20,7 @@ MODES = ["func", "shift"]
 SDC_SOURCE = os.environ.get("SDC_PREFIX") or "constraints/doppler_"
 GRADE = os.environ.get("HANDOFF_GRADE") or None
 SPARES = bool(os.environ.get("HANDOFF_SPARES"))
+FIX = os.environ.get("HANDOFF_FIX") or None
 
 
 def digest(path):
@@ -59,7 +62,8 @@ def contents():
     ]
     if SPARES:
         entries.append(("spares.csv", None, "every spare cell with its master, place, unit and the nearest leaf net of each "
-                        "clock branch, from finish/doppler.def by scripts/spare_report.py"))
+                        "clock branch, from finish/doppler.def by scripts/spare_report.py"
+                        + (", with the cells that the fix uses marked" if FIX else "")))
     return entries
 
 
@@ -104,6 +108,18 @@ def write(build, handoff, release, patch=None, released_lef=None, released_pins=
     if patch:
         if GRADE:
             manifest["grade"] = {"name": GRADE, "closed_from": patch}
+        elif FIX:
+            layers = {}
+            for line in open(os.environ["HANDOFF_LAYERS"]):
+                match = re.match(r"layers (changed|unchanged): (.*)", line)
+                if match:
+                    layers[match.group(1)] = match.group(2).split()
+            if set(layers) != {"changed", "unchanged"}:
+                raise SystemExit(f"FAIL manifest: no layer lines in {os.environ['HANDOFF_LAYERS']}")
+            used = [line.split(",")[0] for line in (handoff / "spares.csv").read_text().splitlines()[1:]
+                    if line.split(",")[6] == "yes"]
+            manifest["fix"] = {"patch": FIX, "base": patch, "layers_changed": layers["changed"],
+                               "layers_unchanged": layers["unchanged"], "spares_used": used, "list": "spares.csv"}
         elif SPARES:
             manifest["spares"] = {"base": patch, "list": "spares.csv"}
         else:
@@ -116,7 +132,8 @@ def write(build, handoff, release, patch=None, released_lef=None, released_pins=
         }
     manifest.update({"stage_stamps": stamps, "files": files, "notes": notes})
     (handoff / MANIFEST).write_text(json.dumps(manifest, indent=2) + "\n")
-    label = (f" (grade {GRADE}, from {patch})" if GRADE else f" (spares on {patch})" if SPARES
+    label = (f" (grade {GRADE}, from {patch})" if GRADE else f" (fix {FIX} on {patch})" if FIX
+             else f" (spares on {patch})" if SPARES
              else f" (patch {patch})" if patch else "")
     print(f"manifest: release {release}{label}, {len(files)} files in {handoff / MANIFEST}")
 

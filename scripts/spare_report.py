@@ -73,6 +73,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drop", action="append", default=[], help="leave out instances matching this pattern")
     parser.add_argument("--list", help="write the spare list for integration and later fixes (CSV)")
+    parser.add_argument("--used", help="the fix's list of the spares it uses, which the layout must match")
     parser.add_argument("def_file")
     parser.add_argument("report")
     parser.add_argument("lefs", nargs="+")
@@ -210,6 +211,26 @@ def main():
                 best = (distance, net)
         return best
 
+    # USED SPARES
+    # A spare is used once any of its pins is on a net other than its group's tie nets.
+    pins_of = defaultdict(list)
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst in spare_names:
+                pins_of[inst].append((pin, net))
+    used_spares = {}
+    for (unit, index), cells in groups.items():
+        ties = {"spare_%s_%d_low" % (unit, index), "spare_%s_%d_high" % (unit, index)}
+        for name in cells.values():
+            if any(net not in ties for pin, net in pins_of[name]):
+                used_spares[name] = sorted(pins_of[name])
+    if arguments.used:
+        expected = {line.split()[0] for line in open(arguments.used) if line.strip() and not line.startswith("#")}
+        for name in sorted(expected - set(used_spares)):
+            faults.append("used: %s is listed as used but is not" % name)
+        for name in sorted(set(used_spares) - expected):
+            faults.append("used: %s is used but not listed" % name)
+
     # UTILIZATION
     die = design["die"]
     outline = (die[2] - die[0]) * (die[3] - die[1]) / scale / scale
@@ -239,18 +260,23 @@ def main():
             nearest[key] = [nearest_leaf(point, label) for label in branches]
             report.write("%-22s %-8.2f %-8.2f %s\n" % ("spare_%s_%d" % key, point[0], point[1], "  ".join(
                 "%s (%.1f)" % (net, distance) for distance, net in nearest[key])))
+        if arguments.used:
+            report.write("\nUsed spares: %d\n" % len(used_spares))
+            for name in sorted(used_spares):
+                report.write("%-26s %s\n" % (name, " ".join("%s=%s" % pair for pair in used_spares[name])))
     if arguments.list:
         with open(arguments.list, "w") as listing:
-            listing.write("instance,cell,x_um,y_um,orient,unit,%s\n" % ",".join(
-                "nearest leaf " + label for label in branches))
+            listing.write("instance,cell,x_um,y_um,orient,unit,%s%s\n" % ("used," if arguments.used else "", ",".join(
+                "nearest leaf " + label for label in branches)))
             for key in sorted(groups, key=lambda key: (UNITS.index(key[0]), key[1])):
                 for suffix in GROUP_CELLS:
                     name = groups[key].get(suffix)
                     if name is None:
                         continue
                     master, x, y, orient = components[name]
-                    listing.write("%s,%s,%.3f,%.3f,%s,%s,%s\n" % (name, master, x / scale, y / scale, orient, key[0],
-                                                                  ",".join(net for _, net in nearest[key])))
+                    used = ("yes," if name in used_spares else "no,") if arguments.used else ""
+                    listing.write("%s,%s,%.3f,%.3f,%s,%s,%s%s\n" % (
+                        name, master, x / scale, y / scale, orient, key[0], used, ",".join(net for _, net in nearest[key])))
 
     groups_total = len(groups)
     print("%s groups: %d groups in %d units, at least %d each" % (
@@ -262,6 +288,11 @@ def main():
                                                     100 * utilization, 100 * MAX_UTILIZATION))
     print("%s clock: %d branches, %s" % ("FAIL" if any(fault.startswith("clock") for fault in faults) else "PASS",
                                         len(branches), ", ".join(branches)))
+    if arguments.used:
+        print("%s used: %d spares used, %s" % ("FAIL" if any(fault.startswith("used") for fault in faults) else "PASS",
+                                             len(used_spares), "as " + arguments.used + " lists"))
+    elif used_spares:
+        faults.append("used: %d spares used, and no list of used spares given" % len(used_spares))
     for fault in faults:
         print("FAIL " + fault)
     return 1 if faults else 0
