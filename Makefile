@@ -130,6 +130,7 @@ include flow/simchecks.mk
 include flow/grade.mk
 include flow/spares.mk
 include flow/fix.mk
+include flow/fix_checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/column.mk

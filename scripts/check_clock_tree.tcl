@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_verilog $env(NETLIST)
 link_design doppler
 
+# CASE names an optional script that damages the netlist first, for the check's own test.
+if {[info exists env(CASE)] && $env(CASE) ne ""} { source $env(CASE) }
+
 # CLOCK PATH SLEW LIMITS
 # set_max_transition is wrapped while the SDC is read, so that its -clock_path limits are
 # known by clock.
@@ -45,6 +48,11 @@ proc result {text failed} {
 
 # INSERTION DELAY AND SKEW
 # Every register and SRAM clock pin counts, with the late arrival of its rising edge.
+# CLOCK_PINS, where given, holds the number of pins expected for each clock (clk=N pclk=M).
+set pins_expected {}
+if {[info exists env(CLOCK_PINS)]} {
+    foreach item $env(CLOCK_PINS) { dict set pins_expected {*}[split $item =] }
+}
 set reached {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -67,25 +75,65 @@ foreach clock [all_clocks] {
     set insertion [tcl::mathfunc::max {*}$late]
     set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
     set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
-    result [format "%s: %d clock pins, insertion %.1f ps (limit %s), skew %.1f ps, early %.1f ps (limit %s)" \
-        $name [llength $late] $insertion $insertion_limit $skew $early_skew $skew_limit] \
-        [expr {$insertion > $insertion_limit || $skew > $skew_limit || $early_skew > $skew_limit}]
+    set count_text ""
+    set count_wrong 0
+    if {[dict exists $pins_expected $name]} {
+        set count_text " ([dict get $pins_expected $name] expected)"
+        set count_wrong [expr {[llength $late] != [dict get $pins_expected $name]}]
+    }
+    result [format "%s: %d clock pins%s, insertion %.1f ps (limit %s), skew %.1f ps, early %.1f ps (limit %s)" \
+        $name [llength $late] $count_text $insertion $insertion_limit $skew $early_skew $skew_limit] \
+        [expr {$count_wrong || $insertion > $insertion_limit || $skew > $skew_limit || $early_skew > $skew_limit}]
 }
 
-# Registers that no clock reaches in this mode would drop out of the figures above. Spare
-# flops have their clock pins tied low until a fix uses one; they are known by name, and their
-# count must be the one expected (SPARE_FLOPS, none where unset).
+# Registers that no clock reaches in this mode would drop out of the figures above. A spare
+# flop is unused while its clock pin is open or on a tie cell's net, and the unused ones must
+# number SPARE_FLOPS less the spares that a fix names in USED_SPARES. A named spare must be
+# reached by SPARE_CLOCK (clk by default).
+proc tied {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return 1 }
+    foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other direction] eq "output"
+            && [regexp {^TIE(LO|HI)} [get_property [get_cells -of_objects $other] ref_name]]} { return 1 }
+    }
+    return 0
+}
+set used_spares [expr {[info exists env(USED_SPARES)] ? $env(USED_SPARES) : ""}]
+set spare_clock [expr {[info exists env(SPARE_CLOCK)] && $env(SPARE_CLOCK) ne "" ? $env(SPARE_CLOCK) : "clk"}]
 set missed {}
 set spares 0
+set strays {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[regexp {^(spare_[^/]+)/CLK$} $name -> instance]} {
+        if {[tied $pin]} { incr spares; continue }
+        if {$instance ni $used_spares} { lappend strays $instance }
+    }
     if {[dict exists $reached $name]} continue
-    if {[string match spare_*/CLK $name]} { incr spares; continue }
     lappend missed $name
 }
-set spares_expected [expr {[info exists env(SPARE_FLOPS)] && $env(SPARE_FLOPS) ne "" ? $env(SPARE_FLOPS) : 0}]
+set spare_total [expr {[info exists env(SPARE_FLOPS)] && $env(SPARE_FLOPS) ne "" ? $env(SPARE_FLOPS) : 0}]
+set spares_expected [expr {$spare_total - [llength $used_spares]}]
+set used_text [expr {[llength $used_spares] ? " ($spare_total less [llength $used_spares] used)" : ""}]
 result "[llength $missed] clock pins reached by no clock [lrange $missed 0 4]" [llength $missed]
-result "$spares spare flops with their clock pins tied, $spares_expected expected" [expr {$spares != $spares_expected}]
+result "$spares spare flops with their clock pins tied, $spares_expected expected$used_text" [expr {$spares != $spares_expected}]
+if {[llength $strays]} {
+    result "[llength $strays] spare flops clocked but not named in USED_SPARES [lrange $strays 0 4]" 1
+}
+foreach instance $used_spares {
+    set pin [get_pins -quiet $instance/CLK]
+    if {![string match spare_* $instance] || $pin eq ""} {
+        result "used spare $instance is no spare flop of the design" 1
+    } elseif {[tied $pin]} {
+        result "used spare $instance has its clock pin tied" 1
+    } else {
+        set name [get_full_name $pin]
+        set clock [expr {[dict exists $reached $name] ? [dict get $reached $name] : "no clock"}]
+        result "used spare $instance: clock pin on [get_full_name [get_nets -of_objects $pin]], reached by $clock ($spare_clock expected)" \
+            [expr {$clock ne $spare_clock}]
+    }
+}
 
 # SLEW IN THE TREE
 set worst {}

@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    # Filler is left out, so that a metal-only fix, which starts from the filled layout, is
+    # measured as a stage's DEF before fill is.
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] ne "CORE"} continue
     incr cells
@@ -172,23 +175,46 @@ foreach clock {clk pclk} {
         dict set timing_cells $name $cell
     }
 }
-# Spare flops are on no chain until a fix stitches one in. They are known by name, and their
-# count must be the one expected (SPARE_FLOPS, none where unset).
+# A spare flop is unused while its clock pin is open or on a tie cell's net, and the unused
+# ones must number SPARE_FLOPS less the spares that a fix names in USED_SPARES. A named spare
+# is checked as a scan flop, and must be on a chain and on SPARE_CLOCK (clk by default).
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$pin getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set used_spares [expr {[info exists env(USED_SPARES)] ? $env(USED_SPARES) : ""}]
+set spare_clock [expr {[info exists env(SPARE_CLOCK)] && $env(SPARE_CLOCK) ne "" ? $env(SPARE_CLOCK) : "clk"}]
 set plain {}
 set scan {}
 set spares 0
-set spares_expected [expr {[info exists env(SPARE_FLOPS)] && $env(SPARE_FLOPS) ne "" ? $env(SPARE_FLOPS) : 0}]
+set spare_faults {}
+set spare_total [expr {[info exists env(SPARE_FLOPS)] && $env(SPARE_FLOPS) ne "" ? $env(SPARE_FLOPS) : 0}]
+set spares_expected [expr {$spare_total - [llength $used_spares]}]
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
-        if {[string match SDFH* $master]} { incr spares }
+    if {[string match spare_* $name]} {
+        if {![string match SDFH* $master]} continue
+        if {[tied [$inst findITerm CLK]]} {
+            incr spares
+        } elseif {$name in $used_spares} {
+            dict set scan $name $inst
+        } else {
+            lappend spare_faults "$name is clocked by [[[$inst findITerm CLK] getNet] getName] but not named in USED_SPARES"
+        }
         continue
     }
-    if {[string match SDFH* $master]} { dict set scan [$inst getName] $inst }
-    if {[regexp {^DFF[HL]Q} $master]} { lappend plain [$inst getName] }
+    if {[string match SDFH* $master]} { dict set scan $name $inst }
+    if {[regexp {^DFF[HL]Q} $master]} { lappend plain $name }
 }
 result scan_swap [expr {[llength $plain] == 0}] "[dict size $scan] scan flops, [llength $plain] plain flops without an asynchronous reset"
-result spare_flops [expr {$spares == $spares_expected}] "$spares spare flops out of the chains, $spares_expected expected"
+set used_text [expr {[llength $used_spares] ? " ($spare_total less [llength $used_spares] used)" : ""}]
+result spare_flops [expr {$spares == $spares_expected && [llength $spare_faults] == 0}] \
+    "$spares spare flops out of the chains, $spares_expected expected$used_text[expr {[llength $spare_faults] ? ", [lrange $spare_faults 0 3]" : ""}]"
 
 # Whether a net is a port's, or its copy through buffers and inverters
 proc driven_from {net port} {
@@ -275,8 +301,28 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lappend lengths $length
 }
 set unchained [expr {[dict size $scan] - [dict size $chained]}]
-result scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
-    "lengths $lengths, $unchained scan flops in no chain[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 3]" : ""}]"
+# SCAN_LENGTHS, where given, holds the length that each chain must have.
+set lengths_ok 1
+set lengths_text ""
+if {[info exists env(SCAN_LENGTHS)] && $env(SCAN_LENGTHS) ne ""} {
+    set lengths_ok [expr {[join $lengths] eq [join $env(SCAN_LENGTHS)]}]
+    set lengths_text " ([join $env(SCAN_LENGTHS)] expected)"
+}
+result scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0 && $lengths_ok}] \
+    "lengths $lengths$lengths_text, $unchained scan flops in no chain[expr {[llength $chain_faults] ? ", [lrange $chain_faults 0 3]" : ""}]"
+foreach name $used_spares {
+    set inst [$block findInst $name]
+    if {![string match spare_* $name] || $inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+        result used_spare 0 "$name is no spare scan flop of the design"
+    } elseif {![dict exists $scan $name]} {
+        result used_spare 0 "$name has its clock pin tied, on no chain"
+    } elseif {![dict exists $chained $name]} {
+        result used_spare 0 "$name is on no chain"
+    } else {
+        set clock [expr {[dict exists $domains $name] ? [dict get $domains $name] : "no clock"}]
+        result used_spare [expr {$clock eq $spare_clock}] "$name on chain [dict get $chained $name], clocked by $clock ($spare_clock expected)"
+    }
+}
 set clk_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 result scan_balance [expr {$spread <= 2}] "clk chains differ by $spread flops"

@@ -18,7 +18,7 @@ clock_tree() {
     jobs=""
     for mode in func shift; do
         for corner in SS TT FF; do
-            MODE=$mode CORNER=$corner SDC=${SDC_PREFIX:-constraints/doppler_}$mode.sdc GATE_ENABLES=scan_en SPARE_FLOPS=${SPARE_FLOPS:-} \
+            MODE=$mode CORNER=$corner SDC=${SDC_PREFIX:-constraints/doppler_}$mode.sdc GATE_ENABLES=scan_en SPARE_FLOPS=${SPARE_FLOPS:-} USED_SPARES="${USED_SPARES:-}" \
                 NETLIST=$final/doppler.v SPEF=$final/doppler.spef \
                 $pin sta -no_splash -exit scripts/check_clock_tree.tcl > "$checks/clock_tree_${mode}_$corner.log" 2>&1 &
             jobs="$jobs $!"

@@ -6,7 +6,8 @@ import sys
 from collections import defaultdict
 
 USAGE = """usage: scan_shift.py trace NETLIST TABLE
-       scan_shift.py damage NETLIST OUT rewire|open CHAIN POSITION"""
+       scan_shift.py damage NETLIST OUT rewire|open CHAIN POSITION
+       scan_shift.py damage NETLIST OUT bypass FLOP"""
 
 CHAIN_CLOCKS = ["clk"] * 7 + ["pclk"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
@@ -203,21 +204,54 @@ def band_lengths(total, count):
     return [(band + 1) * total // count - band * total // count for band in range(count)]
 
 
+def is_tied(netlist, net):
+    if net is None:
+        return True
+    driver = netlist.driver.get(net)
+    return driver is not None and re.match(r"TIE(LO|HI)", netlist.cell(driver[0])) is not None
+
+
+def scan_lengths():
+    text = os.environ.get("SCAN_LENGTHS") or ""
+    if not text:
+        return None
+    lengths = text.split()
+    if len(lengths) != len(CHAIN_CLOCKS) or not all(length.isdigit() for length in lengths):
+        fail(f"SCAN_LENGTHS '{text}' is not {len(CHAIN_CLOCKS)} chain lengths")
+    return [int(length) for length in lengths]
+
+
 def trace(netlist):
     problems = []
 
-    # FLOPS BY CLOCK
-    # Spare flops are on no chain until a fix uses one. They are known by name, and their count
-    # must be the one expected (SPARE_FLOPS, none where unset).
+    # SPARE FLOPS
+    # A spare flop is unused while its clock pin is open or on a tie cell's net, and the unused
+    # ones must number SPARE_FLOPS less the spares that a fix names in USED_SPARES. A named
+    # spare is traced as a scan flop and must be on a chain of SPARE_CLOCK (clk by default).
+    used = (os.environ.get("USED_SPARES") or "").split()
+    spare_clock = os.environ.get("SPARE_CLOCK") or "clk"
     spares = sorted(name for name, (cell, _pins) in netlist.instances.items()
                     if is_scan_flop(cell) and name.startswith("spare_"))
-    expected_spares = int(os.environ.get("SPARE_FLOPS") or 0)
-    if len(spares) != expected_spares:
-        problems.append(f"{len(spares)} spare flops, {expected_spares} expected")
-    flops = sorted(name for name, (cell, _pins) in netlist.instances.items()
-                   if is_scan_flop(cell) and not name.startswith("spare_"))
-    if not flops:
+    unused = [name for name in spares if is_tied(netlist, netlist.pin_net(name, "CLK"))]
+    expected_spares = int(os.environ.get("SPARE_FLOPS") or 0) - len(used)
+    if len(unused) != expected_spares:
+        problems.append(f"{len(unused)} spare flops, {expected_spares} expected"
+                        + (f" ({expected_spares + len(used)} less {len(used)} used)" if used else ""))
+    for name in spares:
+        if name not in unused and name not in used:
+            problems.append(f"spare flop {name} is clocked from {netlist.pin_net(name, 'CLK')} but not named in USED_SPARES")
+    for name in used:
+        if name not in spares:
+            problems.append(f"used spare {name} is no spare scan flop in the netlist")
+        elif name in unused:
+            problems.append(f"used spare {name} has its clock pin tied, on no chain")
+
+    # FLOPS BY CLOCK
+    base = sorted(name for name, (cell, _pins) in netlist.instances.items()
+                  if is_scan_flop(cell) and not name.startswith("spare_"))
+    if not base:
         fail("no scan flops in the netlist")
+    flops = sorted(base + [name for name in used if name in spares and name not in unused])
     clock_of = {}
     for name in flops:
         clock = source_port(netlist, netlist.pin_net(name, "CLK"), through_gates=True)
@@ -235,11 +269,13 @@ def trace(netlist):
                 problems.append(f"clock gate {name} takes SE from {enable or 'no port'}")
 
     # The layout cuts the flops of each clock into bands of equal count, one band a chain.
-    # Expected lengths therefore follow from the clocks alone, whatever the scan wiring.
-    expected = []
+    # Expected lengths therefore follow from the clocks alone, whatever the scan wiring, and a
+    # chain holds one more for each used spare on it. SCAN_LENGTHS, where given, replaces them.
+    bands = []
     for clock in ("clk", "pclk"):
-        total = sum(1 for name in flops if clock_of[name] == clock)
-        expected += band_lengths(total, CHAIN_CLOCKS.count(clock))
+        total = sum(1 for name in base if clock_of[name] == clock)
+        bands += band_lengths(total, CHAIN_CLOCKS.count(clock))
+    given = scan_lengths()
 
     # CHAINS
     chains = []
@@ -272,7 +308,9 @@ def trace(netlist):
                 break
             on_chain[name] = index
             members.append(name)
-            if clock_of[name] != clock:
+            if name not in clock_of:
+                problems.append(f"chain {index}: {name} is no scan flop of the chains")
+            elif clock_of[name] != clock:
                 problems.append(f"chain {index}: {name} is on {clock_of[name]}, not {clock}")
 
             # the scan mux and the flop together invert, since SDFH has only QN
@@ -282,14 +320,20 @@ def trace(netlist):
                 problems.append(f"chain {index}: {name} has no QN net")
                 state = "broken"
 
-        if state == "closed" and len(members) != expected[index]:
-            problems.append(f"chain {index} holds {len(members)} flops, expected {expected[index]}")
-        chains.append({"clock": clock, "expected": expected[index], "members": members,
+        expected = given[index] if given else bands[index] + sum(1 for name in members if name in used)
+        if state == "closed" and len(members) != expected:
+            problems.append(f"chain {index} holds {len(members)} flops, expected {expected}")
+        chains.append({"clock": clock, "expected": expected, "members": members,
                        "invert": inversions % 2, "state": state})
 
     orphans = [name for name in flops if name not in on_chain]
     if orphans:
         problems.append(f"{len(orphans)} scan flops are on no chain, the first {orphans[0]}")
+    for name in used:
+        if name in clock_of and name not in on_chain:
+            problems.append(f"used spare {name} is on no chain")
+        elif name in clock_of and clock_of[name] != spare_clock:
+            problems.append(f"used spare {name} is clocked from {clock_of[name] or 'no port'}, not {spare_clock}")
     return flops, chains, problems
 
 
@@ -311,8 +355,28 @@ def command_trace(netlist_path, table_path):
         print(f"FAIL {problem}")
     if problems:
         sys.exit(1)
+    used = (os.environ.get("USED_SPARES") or "").split()
+    where = ", ".join(f"{name} on chain {index}" for index, chain in enumerate(chains)
+                      for name in chain["members"] if name in used)
     print(f"PASS {len(flops)} scan flops on {len(chains)} chains"
-          + (f", {int(os.environ.get('SPARE_FLOPS') or 0)} spare flops on none" if os.environ.get("SPARE_FLOPS") else ""))
+          + (f", {int(os.environ.get('SPARE_FLOPS') or 0) - len(used)} spare flops on none" if os.environ.get("SPARE_FLOPS") else "")
+          + (f", {where}" if used else ""))
+
+
+# The instance statement runs from its name to the next ");"
+def statement_span(text, name):
+    start = re.search(r"\\?" + re.escape(name) + r"\s*\(", text)
+    if start is None:
+        fail(f"cannot find {name} in the netlist")
+    return start.start(), text.index(");", start.end()) + 2
+
+
+def replace_scan_input(text, name, replacement):
+    start, end = statement_span(text, name)
+    statement, count = re.subn(r"\.SI\([^)]*\)", lambda _match: replacement, text[start:end])
+    if count != 1:
+        fail(f"{name} has {count} SI connections")
+    return text[:start] + statement + text[end:]
 
 
 def command_damage(netlist_path, out_path, mode, chain_index, position):
@@ -325,17 +389,34 @@ def command_damage(netlist_path, out_path, mode, chain_index, position):
         fail(f"chain {chain_index} has no flop {position}")
     name = members[position]
     replacement = {"rewire": f".SI(scan_in[{chain_index}])", "open": ".SI()"}[mode]
-
-    # The instance statement runs from its name to the next ");"
-    start = re.search(r"\\?" + re.escape(name) + r"\s*\(", text)
-    if start is None:
-        fail(f"cannot find {name} in the netlist")
-    end = text.index(");", start.end())
-    statement, count = re.subn(r"\.SI\([^)]*\)", replacement, text[start.start():end + 2])
-    if count != 1:
-        fail(f"{name} has {count} SI connections")
-    open(out_path, "w").write(text[:start.start()] + statement + text[end + 2:])
+    open(out_path, "w").write(replace_scan_input(text, name, replacement))
     print(f"chain {chain_index}: {name} (flop {position} of {len(members)}) now has {replacement}")
+
+
+# The flop after FLOP takes FLOP's scan input, and FLOP's own is left open, so FLOP drops out
+# of its chain.
+def command_bypass(netlist_path, out_path, name):
+    text = open(netlist_path).read()
+    _flops, chains, problems = trace(Netlist(text))
+    if problems:
+        fail(f"the netlist to damage is not clean: {problems[0]}")
+    for index, chain in enumerate(chains):
+        if name in chain["members"]:
+            position = chain["members"].index(name)
+            break
+    else:
+        fail(f"{name} is on no chain")
+    if position + 1 >= len(chain["members"]):
+        fail(f"{name} is the last flop of chain {index}")
+    following = chain["members"][position + 1]
+    start, end = statement_span(text, name)
+    scan_input = re.findall(r"\.SI\([^)]*\)", text[start:end])
+    if len(scan_input) != 1:
+        fail(f"{name} has {len(scan_input)} SI connections")
+    text = replace_scan_input(text, following, scan_input[0])
+    open(out_path, "w").write(replace_scan_input(text, name, ".SI()"))
+    print(f"chain {index}: {following} (flop {position + 2} of {len(chain['members'])}) now has {scan_input[0]}, "
+          f"and {name} has .SI()")
 
 
 def main():
@@ -344,6 +425,8 @@ def main():
         command_trace(*arguments[1:])
     elif len(arguments) == 6 and arguments[0] == "damage" and arguments[3] in ("rewire", "open"):
         command_damage(arguments[1], arguments[2], arguments[3], int(arguments[4]), int(arguments[5]))
+    elif len(arguments) == 5 and arguments[0] == "damage" and arguments[3] == "bypass":
+        command_bypass(arguments[1], arguments[2], arguments[4])
     else:
         print(USAGE, file=sys.stderr)
         sys.exit(2)
