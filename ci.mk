@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
 CI_OUT = build/ci
 
-.PHONY: ci check-tools signoff-function patch-bench patch-bench-fails patch-column-bench-fails unit-tests lanes-test model-check
+.PHONY: ci check-tools signoff-function patch-bench patch-bench-fails patch-column-bench-fails fix-bench fix-bench-fails \
+	fix-column-bench-fails unit-tests lanes-test model-check
 
 ci:
 	bash scripts/ci.sh
@@ -25,6 +26,17 @@ patch-bench-fails:
 
 patch-column-bench-fails:
 	$(MAKE) --no-print-directory eco-column-bench-fails PATCH=$(RELEASE_PATCH)
+
+# The same for the metal-only fix of release 2.1, whose new tests must fail on release 2.0's
+# function
+fix-bench:
+	$(MAKE) --no-print-directory eco-bench PATCH=$(FIX_PATCH)
+
+fix-bench-fails:
+	$(MAKE) --no-print-directory eco-bench-fails PATCH=$(FIX_PATCH)
+
+fix-column-bench-fails:
+	$(MAKE) --no-print-directory eco-column-bench-fails PATCH=$(FIX_PATCH)
 
 unit-tests:
 	SIM="$(SIM)" sh tests/unit/run.sh

@@ -26,7 +26,8 @@ else
 # own with every other wire held, their wiring is spliced into the patched DEF, and the result
 # is read back as the routed database.
 $(BUILD)/eco/doppler.odb: $(BUILD)/eco/inputs.sha256 $(ECO_FROM)
-	@rm -rf $(@D) && mkdir -p $(@D)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/patched.odb $(@D)/patched.def $(@D)/routed_changes.def $(@D)/spliced.def $(@D)/changed_nets.txt
 	$(STAGE_ENV) PREVIOUS=$(ECO_FROM) RESULTS=$(@D) HELD_LAYERS="$(METAL_HELD_LAYERS)" \
 		$(PINNED) $(PNR_RUN) $(ECO_SCRIPT) > $(@D)/patch.log 2>&1 || { tail -30 $(@D)/patch.log; exit 1; }
 	$(STAGE_ENV) RESULTS=$(@D) FREE_LAYERS=$(METAL_FREE_LAYERS) \

@@ -52,7 +52,7 @@ fix-spare-report-fails: $(FIX_BUILD)/finish/doppler.odb
 		echo "FAIL the spare report passed with the used flop left off the list"; exit 1; fi; \
 	grep -q '^FAIL used: spare_reg_file_3_sdfh is used but not listed' $$log \
 		|| { echo "FAIL no line 'FAIL used: ... is used but not listed' in $$log"; exit 1; }; \
-	echo "PASS caught: $$(grep -m1 '^FAIL used' $$log)"
+	echo "PASS caught: $$(grep -m1 '^FAIL used: spare' $$log)"
 
 # LIBERTY
 # The block's arcs at SS, TT and FF against release 2.0's, within 10 ps.
@@ -79,3 +79,10 @@ fix-picture: $(FIX_BUILD)/finish/doppler.odb
 		-rd design=$(FIX_BUILD)/finish/doppler.def -rd added="$(shell awk '!/^\#/ {print $$1}' $(FIX_SPARES))" \
 		-rd marked='u_reg_file.status?[0-4]?$$* u_reg_file.response_read_data?5?$$*' -rd nets='write_refused_*' \
 		-rd window="$(FIX_PICTURE_WINDOW)" -rd out=$(FIX_BUILD)/fix.png
+
+# OWN CHECKS
+# The partition's own checks (clock tree at SS, TT and FF in both modes, cells and SLVT share,
+# views against flat timing), scan shift through every chain and the four-state reset check,
+# with the used spare flop on its chain and on the clock tree.
+fix-checks:
+	$(FIX_MAKE) own-checks scan-shift reset-xcheck

@@ -7,9 +7,9 @@ PATCH_BUILD_MAKE = $(PATCH_MAKE) BUILD=$(PARTITION_BUILD) SIMCHECK_DIR=$(PARTITI
 .PHONY: signoff signoff-checks
 
 # OWN CHECKS
-# Release 1.0's own checks, those of the patch build, the grade, the spare-cell build and the
-# three columns, each with
-# its log under $(SIGNOFF_LOGS). Every check runs when another fails.
+# Release 1.0's own checks, those of the patch build, the grade, the spare-cell build, the
+# metal-only fix and the four columns, each with its log under $(SIGNOFF_LOGS). Every check
+# runs when another fails.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
@@ -43,6 +43,23 @@ signoff-checks:
 	check spare-report-fails $(MAKE) spare-report-fails; \
 	check spares-liberty $(MAKE) spares-liberty; \
 	check spares-liberty-fails $(MAKE) spares-liberty-fails; \
+	check handoff-2.0 $(MAKE) handoff-2.0; \
+	check fix-checks $(MAKE) fix-checks; \
+	check fix-floorplan-check $(MAKE) fix-floorplan-check; \
+	check fix-floorplan-check-fails $(MAKE) fix-floorplan-check-fails; \
+	check fix-clock-check $(MAKE) fix-clock-check; \
+	check fix-clock-check-fails $(MAKE) fix-clock-check-fails; \
+	check fix-scan $(MAKE) fix-scan; \
+	check fix-scan-fails $(MAKE) fix-scan-fails; \
+	check fix-equivalence $(MAKE) fix-equivalence; \
+	check fix-equivalence-fails $(MAKE) fix-equivalence-fails; \
+	check fix-bench-fails $(MAKE) eco-bench-fails PATCH=$(FIX_PATCH); \
+	check fix-column-bench-fails $(MAKE) eco-column-bench-fails PATCH=$(FIX_PATCH); \
+	check fix-layers $(MAKE) fix-layers; \
+	check fix-layers-fails $(MAKE) fix-layers-fails; \
+	check fix-spare-report $(MAKE) fix-spare-report; \
+	check fix-spare-report-fails $(MAKE) fix-spare-report-fails; \
+	check fix-liberty $(MAKE) fix-liberty; \
 	check handoff $(MAKE) handoff; \
 	check flat-timing $(MAKE) flat-timing; \
 	check column-feed-rows $(MAKE) column-feed-rows; \
@@ -50,18 +67,20 @@ signoff-checks:
 	check column-feed-rows-1200 $(MAKE) column-feed-rows-1200; \
 	check flat-timing-spares $(MAKE) flat-timing-spares; \
 	check column-feed-rows-spares $(MAKE) column-feed-rows-spares; \
+	check flat-timing-write-refused $(MAKE) flat-timing-write-refused; \
+	check column-feed-rows-write-refused $(MAKE) column-feed-rows-write-refused; \
 	exit $$failed
 
 # SIGN-OFF OF EVERY RELEASE
 # Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade
-# (release 1.2) and the spare-cell build (release 2.0) on the patch's, and each column on its
-# partition: a column reads the partition's GDS, views and parasitics without depending on
-# them. The own checks run beside the partitions' sign-off. Every sign-off run takes most of
-# the machine's memory, so they run one at a time: two columns side by side with a partition
-# run went out of memory in the release run of 1.2. The columns' runs need the partitions'
-# reports and come last. SIGNOFF_RECORD adds --record to the runs of releases 1.2 and 2.0 and
-# to release 1.1's column, whose bench became the patched one in release 1.2.1. The target
-# fails at the end when any step failed.
+# (release 1.2) and the spare-cell build (release 2.0) on the patch's, the metal-only fix
+# (release 2.1) on release 2.0's final database, and each column on its partition: a column
+# reads the partition's GDS, views and parasitics without depending on them. Then two lanes
+# run side by side. One runs the four columns' sign-off, one at a time, since two columns side
+# by side with a partition run went out of memory in the release run of 1.2. The other runs
+# the five partitions' sign-off one after another, and the own checks beside them. A column's
+# sign-off reads no partition report. SIGNOFF_RECORD adds --record to the runs of releases
+# 1.2, 2.0 and 2.1 and to the columns. The target fails at the end when any step failed.
 SIGNOFF_RECORD ?=
 
 signoff:
@@ -69,17 +88,24 @@ signoff:
 	$(PATCH_MAKE) eco-patch
 	$(MAKE) grade
 	$(MAKE) spares
+	$(MAKE) fix
 	$(MAKE) column
 	$(MAKE) column-1200
 	$(MAKE) column-spares
+	$(MAKE) column-write-refused
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-checks & checks=$$!; \
-	signoff run signoff/doppler.toml --out $(SIGNOFF_OUT)/doppler || status=1; \
-	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
-	signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || status=1; \
-	signoff run signoff/doppler_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || status=1; \
-	wait $$checks || status=1; \
+	( $(MAKE) --no-print-directory signoff-checks ) & checks=$$!; \
+	( lane=0; \
+	  signoff run signoff/doppler.toml --out $(SIGNOFF_OUT)/doppler || lane=1; \
+	  signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || lane=1; \
+	  signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || lane=1; \
+	  signoff run signoff/doppler_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || lane=1; \
+	  signoff run signoff/doppler_write_refused.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_write_refused || lane=1; \
+	  exit $$lane ) & partitions=$$!; \
 	signoff run signoff/doppler_column.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column || status=1; \
 	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
 	signoff run signoff/doppler_column_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_spares || status=1; \
+	signoff run signoff/doppler_column_write_refused.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_write_refused || status=1; \
+	wait $$partitions || status=1; \
+	wait $$checks || status=1; \
 	exit $$status

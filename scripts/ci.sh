@@ -40,6 +40,11 @@ step patch-bench make patch-bench
 step patch-bench-fails make patch-bench-fails
 step patch-column-bench-fails make patch-column-bench-fails
 
+# BENCH OF THE METAL-ONLY FIX
+step fix-bench make fix-bench
+step fix-bench-fails make fix-bench-fails
+step fix-column-bench-fails make fix-column-bench-fails
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place
 step flow-reports make check-flow
