@@ -196,6 +196,12 @@ The error on a write to a read-only register holds from release 1.1, so that
 a driver's write to the wrong register is reported. Release 1.0 completes
 such a write without an error, and in both releases the write has no effect.
 
+From release 2.1 a write that the register file refuses, to an unlisted
+address or to a read-only register, also sets ``WRITE_REFUSED`` (``STATUS``
+bit 5). The chip's system bus completes a posted write before the APB access
+ends, so the error of a refused write never reaches the processor, and
+software polls the flag instead. Releases 1.0 to 2.0 read bit 5 as 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -204,19 +210,40 @@ such a write without an error, and in both releases the write has no effect.
    * - no reset
      - the access completes once, with the register's effect
    * - unlisted address
-     - ``apb_pslverr`` set, read data 0, no effect
+     - ``apb_pslverr`` set, read data 0, no effect; a write sets ``WRITE_REFUSED`` (from release 2.1)
    * - write to a read-only register (``RO`` below)
-     - ``apb_pslverr`` set, no effect (from release 1.1)
+     - ``apb_pslverr`` set, no effect (from release 1.1), sets ``WRITE_REFUSED`` (from release 2.1)
    * - ``rst_n`` or ``presetn`` asserted (their ``pclk`` copies)
      - ``apb_pready`` and ``apb_pslverr`` high in the first access cycle, read data 0, no request and no effect
    * - access in progress when ``rst_n`` asserts
      - ends with ``apb_pslverr`` in the first ``pclk`` cycle after the ``pclk`` copy asserts, unless it completed before; a completed write is undone by the reset
    * - access in progress when ``presetn`` asserts
-     - the master is reset too; a write takes effect if its request reached the register file before the ``clk`` copy of ``presetn`` asserted, and never twice
+     - the master is reset too; a write acts in the register file as stated below, and never twice
    * - first access after a reset ends
-     - ends with ``apb_pslverr`` while the ``pclk`` copy of ``rst_n`` is still asserted (up to 3 ``pclk`` cycles after ``rst_n`` rises), and completes normally after that
+     - ends with ``apb_pslverr`` if its setup phase ends while the bridge's copy of the reset is still asserted (up to 3 ``pclk`` cycles after ``rst_n`` rises, 2 after ``presetn`` rises), and completes normally after that
 
 Each reset must be held low for at least 8 ``pclk`` cycles (32 ns).
+
+A write that the bridge refuses during a reset, or in the ``pclk`` cycles
+after it given in the table, sends no request to the register file, so
+``WRITE_REFUSED`` cannot record it. After either reset, software must
+therefore read a listed register until a read ends without ``apb_pslverr``,
+and only then post writes. A read is not posted, so its error reaches the
+processor.
+
+When ``presetn`` falls during a write, the write acts in the register file
+only if its request reached it before the ``clk`` copy of ``presetn``
+cleared the handshake. The bridge raises the request at the rising ``pclk``
+edge that ends the setup phase, or one ``pclk`` cycle later when the access
+begins in the cycle after the previous one ended, because it waits for the
+previous acknowledge to fall. Then:
+
+* ``presetn`` falling before the request rises leaves the write without
+  effect;
+* ``presetn`` falling more than 2 ``clk`` cycles after the request rose lets
+  the write act although the access ends with ``apb_pslverr``: a listed write
+  takes effect and a refused write sets ``WRITE_REFUSED``;
+* in between, the write may act or not.
 
 Registers
 ---------
@@ -277,9 +304,9 @@ RO                no effect, ``apb_pslverr`` set from release 1.1
    * - 0x014
      - ``STATUS``
      - RW1C
-     - 0 ``OVERRUN``, 1 ``INGEST_ERROR``, 2 ``TAP_SATURATED``, 3 ``CLUSTER_OVERFLOW``, 4 ``TRACK_OVERFLOW``
+     - 0 ``OVERRUN``, 1 ``INGEST_ERROR``, 2 ``TAP_SATURATED``, 3 ``CLUSTER_OVERFLOW``, 4 ``TRACK_OVERFLOW``, 5 ``WRITE_REFUSED`` (from release 2.1)
      - 0
-     - sticky flags, cleared by writing 1
+     - sticky flags, cleared by writing 1; bit 5 is set by a write that the register file refuses (section "APB")
    * - 0x018
      - ``OVERRUN_COUNT``
      - RO, write clears

@@ -317,6 +317,21 @@ The registers, their addresses, fields and reset values are given in
 registers may be written at any time and take effect at their next sampling,
 as stated for each unit above.
 
+From release 2.1 the register file sets the sticky ``WRITE_REFUSED`` bit
+(``STATUS`` bit 5) in the cycle in which it refuses a write, on the condition
+that ends the access with ``apb_pslverr``: an unlisted address, or a
+read-only register (the error of release 1.1). Writing 1 clears it, writing
+0 leaves it, and only ``rst_n`` resets it. A read of an unlisted address
+leaves it. A refused write is never a write to ``STATUS``, so the bit cannot
+meet its own clearing write. Bits 4:0 behave as before, and releases 1.0 to
+2.0 read bit 5 as 0.
+
+We need the bit because the chip's system bus completes a posted write
+before the APB access ends, so the error of a refused write never reaches the
+processor. Software polls ``WRITE_REFUSED`` instead. The bit cannot record a
+write that the bridge itself refuses around a reset (`Release of the
+bridge`_).
+
 Clocks, resets and test
 -----------------------
 
@@ -363,11 +378,39 @@ and ``apb_prdata`` zero. An access that is in progress when a reset asserts
 ends so in the first ``pclk`` cycle after that reset's ``pclk`` copy asserts,
 unless it completed before. A write whose request reached the register file
 before ``rst_n`` asserted is undone by the reset, and a read that completes
-with OKAY as ``rst_n`` asserts returns the value from before the reset. A write in progress when
-``presetn`` asserts takes effect if its request reached the register file
-before the ``clk`` copy of ``presetn`` asserted, and not otherwise. After
+with OKAY as ``rst_n`` asserts returns the value from before the reset. After
 either reset no request is pending on either side, so no access is replayed
 or lost silently.
+
+A write in progress when ``presetn`` asserts acts in the register file if the
+register file took its request before the ``clk`` copy of ``presetn`` cleared
+the handshake, and not otherwise. The window follows from the two
+synchronizers:
+
+* The ``clk`` copy of ``presetn`` asserts on the second rising ``clk`` edge
+  after ``presetn`` falls and clears the register file's handshake on the
+  third.
+* The register file takes a request on the third rising ``clk`` edge after the
+  request rises (two synchronizer flops, then ``pending``) and carries the
+  access out in the next cycle, whatever the handshake's reset does then.
+
+The write therefore acts when ``presetn`` falls after the first rising ``clk``
+edge that follows the request, which comes within one ``clk`` cycle of it. We
+allow one more cycle, because either synchronizer may resolve a cycle late,
+and take the window as the 2 ``clk`` cycles after the request rises:
+
+* ``presetn`` falling before the request rises leaves the write without
+  effect.
+* ``presetn`` falling more than 2 ``clk`` cycles after the request rose lets
+  the write act, although the bridge ends the access with ``apb_pslverr``. A
+  listed register takes the write, and a refused write sets
+  ``WRITE_REFUSED``.
+* Inside the window either may happen.
+
+The bridge raises the request at the rising ``pclk`` edge that ends the setup
+phase, once the acknowledge of the previous access has fallen. That takes one
+``pclk`` cycle after the previous access ended, so an access that begins in
+the next cycle raises its request one cycle after its setup phase.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -380,11 +423,30 @@ flops and one more edge, which is four cycles. In ``pclk`` cycles, the slower
 clock, that is 3 + 1 + 4 = 8. The ``clk`` domain's own synchronizer and
 fan-out stages need 4 ``clk`` cycles, which fit well inside.
 
-After ``rst_n`` rises, ``s_axis_tready`` rises within 6 ``clk`` cycles, and
-the ``pclk`` copy releases on the second or third rising ``pclk`` edge. An
-APB access that begins before that ends with ``apb_pslverr``. After
-``presetn`` rises, the bridge accepts an access from the first ``pclk`` cycle
-in which its own synchronizer has released.
+After ``rst_n`` rises, ``s_axis_tready`` rises within 6 ``clk`` cycles.
+
+Release of the bridge
+~~~~~~~~~~~~~~~~~~~~~
+
+The bridge refuses an access whose setup phase ends on a rising ``pclk`` edge
+at which either copy of a reset in ``pclk`` is still asserted.
+
+* After ``rst_n`` rises, its synchronizer in ``clk`` releases on the second
+  rising ``clk`` edge, within 1.9 ns, and the ``pclk`` copy releases on the
+  second rising ``pclk`` edge after that. This is the second rising ``pclk``
+  edge after ``rst_n`` rises if the ``clk`` synchronizer has released before
+  the first, and the third otherwise. The bridge therefore refuses accesses
+  for up to 3 ``pclk`` cycles (12 ns) after ``rst_n`` rises and accepts them
+  from the fourth rising edge at the latest.
+* After ``presetn`` rises, the bridge's own synchronizer releases on the
+  second rising ``pclk`` edge, so the bridge refuses accesses for 2 ``pclk``
+  cycles and accepts them from the third edge.
+
+A refused write sends no request to the register file, so ``WRITE_REFUSED``
+cannot record a write that is refused during a reset or in these cycles
+after it. After either reset, software therefore reads a listed register
+until a read ends without ``apb_pslverr``, and only then posts writes. A read
+is not posted, so its error reaches the processor.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~

@@ -133,7 +133,7 @@ BEFORE_SOURCE_TARGET = $(if $(BEFORE_SOURCE),$(BEFORE_SOURCE)/designs/$(DESIGN).
 
 ifneq ($(BEFORE_SOURCE),)
 $(BEFORE_SOURCE)/designs/$(DESIGN).json: FORCE
-	@$(MAKE) --no-print-directory PATCH=$(PATCH_BELOW_$(PATCH)) eco-source
+	@$(MAKE) --no-print-directory PATCH=$(PATCH_BELOW_$(PATCH)) PATCH_BUILD=build/doppler-eco/$(PATCH_BELOW_$(PATCH)) eco-source
 endif
 BENCH_FAILS_ro_write_error = \
 	'registers|+test=registers|APB write of 0x000 ended with pslverr 0, expected 1' \
