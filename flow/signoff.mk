@@ -78,10 +78,16 @@ signoff-checks:
 # reads the partition's GDS, views and parasitics without depending on them. Then two lanes
 # run side by side. One runs the four columns' sign-off, one at a time, since two columns side
 # by side with a partition run went out of memory in the release run of 1.2. The other runs
-# the five partitions' sign-off one after another, and the own checks beside them. A column's
-# sign-off reads no partition report. SIGNOFF_RECORD adds --record to the runs of releases
-# 1.2, 2.0 and 2.1 and to the columns. The target fails at the end when any step failed.
+# the five partitions' sign-off one after another, and then the own checks. A column's
+# sign-off reads no partition report. The cores are shared out between the lanes, which also
+# bounds the simulations that each runs at once: a column and a partition run side by side
+# with the own checks and other simulations beside them filled the machine's 47 GB in run
+# 022. SIGNOFF_RECORD adds
+# --record to the runs of releases 1.2, 2.0 and 2.1 and to the columns. The target fails at
+# the end when any step failed.
 SIGNOFF_RECORD ?=
+COLUMN_SIGNOFF_CORES ?= 8
+PARTITION_SIGNOFF_CORES ?= 6
 
 signoff:
 	$(MAKE) finish gds views
@@ -94,18 +100,18 @@ signoff:
 	$(MAKE) column-spares
 	$(MAKE) column-write-refused
 	@status=0; \
-	( $(MAKE) --no-print-directory signoff-checks ) & checks=$$!; \
-	( lane=0; \
-	  signoff run signoff/doppler.toml --out $(SIGNOFF_OUT)/doppler || lane=1; \
-	  signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || lane=1; \
-	  signoff run signoff/doppler_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || lane=1; \
-	  signoff run signoff/doppler_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || lane=1; \
-	  signoff run signoff/doppler_write_refused.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_write_refused || lane=1; \
+	( lane=0; jobs="-j $(PARTITION_SIGNOFF_CORES)"; \
+	  signoff run signoff/doppler.toml $$jobs --out $(SIGNOFF_OUT)/doppler || lane=1; \
+	  signoff run signoff/doppler_eco.toml $$jobs -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || lane=1; \
+	  signoff run signoff/doppler_1200.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || lane=1; \
+	  signoff run signoff/doppler_spares.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || lane=1; \
+	  signoff run signoff/doppler_write_refused.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_write_refused || lane=1; \
+	  $(MAKE) --no-print-directory signoff-checks || lane=1; \
 	  exit $$lane ) & partitions=$$!; \
-	signoff run signoff/doppler_column.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column || status=1; \
-	signoff run signoff/doppler_column_1200.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
-	signoff run signoff/doppler_column_spares.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_spares || status=1; \
-	signoff run signoff/doppler_column_write_refused.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_write_refused || status=1; \
+	jobs="-j $(COLUMN_SIGNOFF_CORES)"; \
+	signoff run signoff/doppler_column.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column || status=1; \
+	signoff run signoff/doppler_column_1200.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
+	signoff run signoff/doppler_column_spares.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_spares || status=1; \
+	signoff run signoff/doppler_column_write_refused.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_write_refused || status=1; \
 	wait $$partitions || status=1; \
-	wait $$checks || status=1; \
 	exit $$status

@@ -34,7 +34,73 @@
    // EAST AND WEST MONITORS
    logic [COPIES-1:0] playing = ALL_COPIES;            // copies that take part in the run
    int                beat_policy = BEATS_CHECKED;
-@@ -1187,6 +1200,7 @@
+@@ -614,6 +627,8 @@
+   int           beat_count = 0;
+   int           end_cycle = -1;
+   int           cut_strobes = -1;                     // symbol strobes played by a cut run
++  logic [15:0]  cut_live = '0;                        // tracks in the sweep of a cut run's last strobe
++  bit           cut_after_slot = 1'b0;                // that strobe also started a slot
+   int           beats_left [COPIES];
+   int           apb_left = 0;
+   int           figure_profiles = 0;
+@@ -642,6 +657,8 @@
+   // the symbol index of its strobe in tuser[3:0], and a strobe with no live
+   // track sends no sweep, so the expected beats are those of the sweeps that
+   // match the first strobes in turn. A wrong count fails the run on the RTL.
++  // A track leaves TRACK_LIVE only at a slot strobe or a reset, so at the end
++  // of a cut run every track of the last sweep must still read live.
+   task automatic load_case(string name);
+     string      folder;
+     int         previous_time;
+@@ -685,6 +702,7 @@
+         end
+         if (strobes < STROBE_DEPTH)
+           strobe_symbol[strobes] = stimulus[stimulus_count][5:2];
++        cut_after_slot = stimulus[stimulus_count][1];
+         strobes++;
+       end
+       if (kind == KIND_RESET && cut_strobes >= 0) begin
+@@ -737,6 +755,7 @@
+       last = 0;
+       for (int strobe = 0; strobe < cut_strobes; strobe++) begin
+         first = last;
++        cut_live = '0;
+         if (first >= expected_count || expected[first][127:120] != KIND_OUT || expected[first][51:48] != strobe_symbol[strobe])
+           continue;
+         last = first;
+@@ -748,9 +767,14 @@
+         last++;
+         sweeps++;
+         beats += last - first;
++        for (int record = first; record < last; record++)
++          cut_live[{expected[record][53:52], expected[record][55:54]}] = 1'b1;
+       end
+       expected_count = last;
+       figure_profiles = 0;
++      if (cut_after_slot)
++        fail($sformatf("a cut after %0d strobes follows a slot strobe, whose clear the last sweep does not show",
++                       cut_strobes));
+       $display("NOTE case %s cut before symbol strobe %0d at cycle %0d: %0d sweeps, %0d expected beats",
+                name, cut_strobes + 1, end_cycle, sweeps, beats);
+     end
+@@ -883,6 +907,16 @@
+     end
+     if (apb_left > 0)
+       fail($sformatf("%0d APB accesses were not made by the END record", apb_left));
++
++    // live tracks at the cut
++    if (cut_strobes >= 0 && apb_left == 0) begin
++      apb_transfer(playing, 1'b0, ADDRESS_TRACK_LIVE, 32'd0);
++      for (int copy = 0; copy < COPIES; copy++)
++        if (playing[copy] && (apb_outcome[copy] != NORMAL || (apb_read_data[copy] & 32'(cut_live)) !== 32'(cut_live)))
++          fail($sformatf("u_carrier_%0d: TRACK_LIVE reads %h at the cut, without tracks %h of the last sweep",
++                         copy, apb_read_data[copy], cut_live));
++      $display("NOTE TRACK_LIVE read at the cut in copies %b, last sweep tracks %h", playing, cut_live);
++    end
+     if (figure_profiles > 0 && figure_cycle < 0)
+       fail($sformatf("PROFILE_COUNT never reached %0d", figure_profiles));
+     for (int copy = COPIES - 1; copy >= 0; copy--)
+@@ -1187,6 +1221,7 @@
      real         fraction;
      real         delay_ns;
      bit          test_before_reset;
@@ -42,7 +108,7 @@
      bit          request_landed;
      realtime     test_setup_time;
      string       what;
-@@ -1226,11 +1240,14 @@
+@@ -1226,11 +1261,14 @@
                         copy, what, edges_since_fall(use_rst)));
      end
  
@@ -60,7 +126,7 @@
  
      // a write during the reset must be refused and have no effect
      while (pin_low(use_rst) && edges_since_fall(use_rst) < 4)
-@@ -1256,7 +1273,7 @@
+@@ -1256,7 +1294,7 @@
        either_value[copy] = 1'b0;
        if (use_rst)
          expected_threshold[copy] = reset_value(ADDRESS_THRESHOLD);
@@ -69,7 +135,7 @@
          expected_threshold[copy] = old_value;
        else if (test_okay[copy] || request_landed)
          expected_threshold[copy] = written;
-@@ -1540,6 +1557,14 @@
+@@ -1540,6 +1578,14 @@
      wait_bridge_ready();
      select_each_copy();
  
@@ -84,7 +150,7 @@
      // short blocks, copy k sending k + 1 of them
      for (int copy = 0; copy < COPIES; copy++)
        fork
-@@ -1552,7 +1577,8 @@
+@@ -1552,7 +1598,8 @@
      pclk_step();
      for (int copy = 0; copy < COPIES; copy++) begin
        apb_read_expect(COPIES'(1) << copy, ADDRESS_INGEST_ERRORS, 32'(copy + 1), "INGEST_ERRORS after short blocks");
