@@ -308,8 +308,12 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
        that its logic drives, found by query, and a chain of that clock; the
        spare report lists the nearest leaf of every branch for each group.
      - the spare report's leaf table (written in runs 018 to 021); the
-       first metal-only fix
-     - open
+       first metal-only fix (release 2.1, run 022): its flop takes the leaf
+       net on the clock pins of the five status flops (``clknet_leaf_3_clk``,
+       ungated ``clk``), found from those pins, and the chain that holds them
+       (chain 2); the clock-tree check reads it reached by ``clk`` at SS, TT
+       and FF in both modes, and the scan trace and shift read it on chain 2
+     - passes (run 022)
    * - SR-3
      - The spare flops have no RTL register, so a register-by-register proof
        may report them.
@@ -317,8 +321,10 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
      - Sign-off's equivalence and the project's proof of the routed netlist
        against release 1.1's RTL must pass with the spares in.
      - ``make spares-equivalence`` and sign-off of ``doppler_spares`` (runs
-       018 to 021)
-     - passes (run 021)
+       018 to 021); in release 2.1 the command's equivalence matches the
+       used flop to ``status[5]`` unaided, and ``make fix-equivalence``
+       renames it in a copy of the netlist (run 022)
+     - passes (runs 021 and 022)
    * - SR-4
      - The full-scan rule fails on 65 unchained spare flops, or is loosened
        blindly.
@@ -336,4 +342,80 @@ measured figures. A group is 4.266 um wide (1.152 um2), and 65 groups take
        removed, moved and resized at 0, and the clock tree with the one leaf
        net as its exception.
      - the first metal-only fix's sign-off configuration
-     - open
+       (``signoff/doppler_write_refused.toml``): base layers, placement and
+       the layers M7 to M9 and V6 to V8 pass with no change, and the clock
+       tree with the used flop as its one exception; cells added, removed,
+       moved and resized 0 (run 022)
+     - passes (run 022)
+
+Findings of the review of the metal-only fix plan
+-------------------------------------------------
+
+The fifth review read the plan's section on the metal-only fix of release 2.1
+against release 2.0's measured figures, looking for faults of the fix in
+operation, at resets and mode changes, and against the budgets. Shift-mode
+hold was not computed there; the fix's sign-off reads it (+6.2 ps at FF in
+both modes, run 022).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - MF-1
+     - The used spare flop keeps its ``spare_*`` name, so the own scan and
+       clock-tree checks, which find spares by name, would still count 65
+       and either fail or exempt the link that the fix adds.
+     - medium
+     - A ``spare_*`` flop counts as unused only while its clock pin is on a
+       tie net. The fix's configuration names the spares it uses
+       (``eco/write_refused_flag/spares.txt``), and the checks expect those
+       on a chain and on the clock tree: 64 unused spare flops, chain 2 one
+       flop longer (1,075), 7,526 ``clk`` pins.
+     - ``make fix-floorplan-check``, ``fix-clock-check``, ``fix-scan`` and
+       ``fix-checks``, with the bad inputs of ``make
+       fix-floorplan-check-fails``, ``fix-clock-check-fails`` and
+       ``fix-scan-fails`` (the used flop off its chain, its clock pin tied
+       again), run 022
+     - passes (run 022)
+   * - MF-2
+     - After a reset, software posts a write within the bridge's release
+       delay. The bridge refuses it and sends no request, the error of the
+       posted write is dropped, and the flag, just reset, reads 0.
+     - medium
+     - The specification states that the flag cannot see writes that the
+       bridge refuses, gives the bridge's release delay (3 ``pclk`` cycles
+       after ``rst_n`` rises, 2 after ``presetn``) and the rule: after either
+       reset, read a listed register until a read ends without
+       ``apb_pslverr``, then post writes.
+     - partition bench, run ``reset_apb``: 16 resets on both pins, with the
+       flag set or clear before and the first access at ``pclk`` edge 1 to 4;
+       a write in the first ``pclk`` cycle after the reset ends with
+       ``apb_pslverr`` and leaves the flag, ``rst_n`` clears it and
+       ``presetn`` alone keeps it, and the read-first sequence is followed by
+       a refused write that must set the flag; fails on release 2.0's
+       function (``make eco-bench-fails PATCH=write_refused_flag``), run 022
+     - passes (run 022)
+   * - MF-3
+     - An unlisted write reaches the register file just before ``presetn``
+       asserts. The flag is set at the next edge although the bridge ends
+       the access with ``apb_pslverr``, so a bench written from "presetn
+       leaves the flag as it is" would expect 0.
+     - low
+     - The specification states that an access whose request reached the
+       register file before the ``clk`` copy of ``presetn`` cleared the
+       handshake still acts there, and gives that window in ``clk`` cycles;
+       the bench accepts either outcome only inside it.
+     - partition bench, run ``reset_apb``: ``presetn`` falls in each ``pclk``
+       cycle of a refused write and in ten steps of a third of a ``clk``
+       cycle through the window; the APB side must see ``apb_pslverr`` every
+       time, the flag must be 0 when ``presetn`` falls before the request
+       and 1 when it falls more than 2 ``clk`` cycles after it, and either
+       is accepted inside; fails on release 2.0's function, run 022
+     - passes (run 022)
+

@@ -92,7 +92,8 @@ released, would need cells to be there from the start:
 * a list of the spare cells with their locations
 * a sign-off that checks the base layers against the release
 
-Release 2.0 adds these to release 1.1's block (below).
+Release 2.0 adds these to release 1.1's block, and release 2.1 is the first fix made with
+them (below).
 
 Release 1.2: the 1.2 GHz grade
 ------------------------------
@@ -142,6 +143,43 @@ that its logic drives, found by query and not merely the nearest, and stitches i
 of that clock ("Patches", section "Base layers"). Its column,
 ``doppler_column_spares``, places eight instances with each drawing 52.6 mW with the workload
 at TT. The figures are from run 021, release 2.0's release run.
+
+Release 2.1: the WRITE_REFUSED flag in metal alone
+--------------------------------------------------
+
+Release 2.1 is release 2.0's block with one more status flag, ``WRITE_REFUSED`` (``STATUS``
+bit 5), made from eleven of its spare cells ("Patches", section "Patch write_refused_flag").
+For chip integration:
+
+* The base layers and every cell are release 2.0's, and so are the wires and vias of M7, M8,
+  M9 and V6 to V8, which carry the grid's upper straps and the top routing layer. Only M1 to
+  M6 and V1 to V5 change, so a chip that has taped out release 2.0 needs new masks for those
+  layers alone. The hand-off's manifest lists the layers that changed and the ones that did
+  not, counted from the two final DEFs.
+* The abstract and pin order are the same files as release 2.0's (the same SHA-256, checked
+  by the manifest), so the block fits the same column slot and feed points. Its Liberty views
+  are within 0.04 ps of release 2.0's at SS, TT and FF, and the views' mean clock arrival
+  counts one more ``clk`` register (7,526), 0.01 ps later.
+* ``make handoff`` now builds release 2.1's views into
+  ``build/doppler-eco/write_refused_flag/handoff``, and ``make handoff-2.0`` release 2.0's.
+  ``spares.csv`` gains a column ``used``, which marks the eleven cells that the fix takes.
+  The other 54 groups, and the rest of the two groups used, stay tied for later fixes.
+* The column ``doppler_column_write_refused`` places eight release 2.1 instances. Its hold
+  repair inserts 470 buffers against release 2.0's column's 472, because the instances'
+  mean clock arrival moved by 0.01 ps, so its final DEF differs from release 2.0's column in
+  those buffers and the fill and wires around them.
+
+For software, which sees the change at the registers ("Doppler estimator macro: interface",
+sections "APB" and "Registers"):
+
+* A write that the register file refuses, to an unlisted address or to a read-only register,
+  sets ``WRITE_REFUSED``. The error of a posted write does not reach the processor, so a
+  driver reads ``STATUS`` after a sequence of writes and clears the flag by writing 1 to
+  bit 5. Releases 1.0 to 2.0 read bit 5 as 0.
+* The flag cannot see a write that the APB bridge refuses during a reset or before its copy
+  of the reset is released (up to 3 ``pclk`` cycles after ``rst_n`` rises, 2 after
+  ``presetn``). After either reset, software reads a listed register until a read ends
+  without ``apb_pslverr``, and only then posts writes.
 
 Outline and pins
 ----------------

@@ -9,7 +9,12 @@ holds:
 * ``*.patch``, unified diffs of the RTL, bench and model for a functional change. They are
   applied to a copy of the sources and never to the released files.
 
-The released build is only read, so release 1.0 stays as it was built.
+The released build is only read, so release 1.0 stays as it was built. A patch may be
+stacked on another (``PATCH_BELOW_NAME`` in ``eco/patch.mk``): the lower patch's diffs are
+applied to the copy first, and the checks that must fail take the lower patch's copy as the
+function before the patch. A metal-only patch (``PATCH_KIND_NAME = metal``) starts from the
+final database of the build that ``PATCH_RELEASED_NAME`` names, uses its spare cells, and
+routes its changed nets with every other wire held (section "Patch write_refused_flag").
 
 Running a patch
 ---------------
@@ -46,15 +51,17 @@ Target (with ``PATCH=NAME``)       What it does
 ``make eco-patch``                 ``eco-synth``, then the ECO stage, finish, GDS and views
 ``make eco-equivalence``           proves the patched layout's final netlist equal to the patched
                                    RTL
-``make eco-equivalence-fails``     the same proof against release 1.0's RTL, which passes only
-                                   when the proof fails
+``make eco-equivalence-fails``     the same proof against the function before the patch
+                                   (release 1.0's RTL, or the copy of the patch below a stacked
+                                   one), which passes only when the proof fails at the port
+                                   that ``FAILS_AT_NAME`` names
 ``make eco-function``              the patched copy's bench, coverage and mutants, judged by the
                                    sign-off command into ``build/signoff-eco-function/NAME``
 ``make eco-bench``                 the patched copy's bench alone, as CI runs it
-``make eco-bench-fails``           the patched copy's bench on release 1.0's RTL, in the runs
+``make eco-bench-fails``           the patched copy's bench on the function before the patch, in the runs
                                    of ``BENCH_FAILS_NAME``, which passes only when each run
                                    fails with its expected line
-``make eco-column-bench-fails``    the patched copy's column bench on release 1.0's RTL and
+``make eco-column-bench-fails``    the patched copy's column bench on the function before the patch and
                                    column top, in the runs of ``COLUMN_BENCH_FAILS_NAME``, in the
                                    same form
 ``make eco-picture``               ``patch.png`` of the patched area, with the cells whose names

@@ -75,11 +75,13 @@ signoff-checks:
 # Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade
 # (release 1.2) and the spare-cell build (release 2.0) on the patch's, the metal-only fix
 # (release 2.1) on release 2.0's final database, and each column on its partition: a column
-# reads the partition's GDS, views and parasitics without depending on them. Then two lanes
-# run side by side. One runs the four columns' sign-off, one at a time, since two columns side
-# by side with a partition run went out of memory in the release run of 1.2. The other runs
-# the five partitions' sign-off one after another, and then the own checks. A column's
-# sign-off reads no partition report. The cores are shared out between the lanes, which also
+# reads the partition's GDS, views and parasitics without depending on them. A column's
+# sign-off also needs its partition's sign-off report to say PASS (its levels check, at the
+# end of the run), so release 1.1's partition, which the first column places, is signed off
+# first and alone. Then two lanes run side by side. One runs the four columns' sign-off, one
+# at a time, since two columns side by side with a partition run went out of memory in the
+# release run of 1.2. The other runs the other four partitions' sign-off, each before the
+# column that places it, and then the own checks. The cores are shared out between the lanes, which also
 # bounds the simulations that each runs at once: a column and a partition run side by side
 # with the own checks and other simulations beside them filled the machine's 47 GB in run
 # 022. SIGNOFF_RECORD adds
@@ -100,12 +102,12 @@ signoff:
 	$(MAKE) column-spares
 	$(MAKE) column-write-refused
 	@status=0; \
+	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
 	( lane=0; jobs="-j $(PARTITION_SIGNOFF_CORES)"; \
-	  signoff run signoff/doppler.toml $$jobs --out $(SIGNOFF_OUT)/doppler || lane=1; \
-	  signoff run signoff/doppler_eco.toml $$jobs -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || lane=1; \
 	  signoff run signoff/doppler_1200.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || lane=1; \
 	  signoff run signoff/doppler_spares.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || lane=1; \
 	  signoff run signoff/doppler_write_refused.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_write_refused || lane=1; \
+	  signoff run signoff/doppler.toml $$jobs --out $(SIGNOFF_OUT)/doppler || lane=1; \
 	  $(MAKE) --no-print-directory signoff-checks || lane=1; \
 	  exit $$lane ) & partitions=$$!; \
 	jobs="-j $(COLUMN_SIGNOFF_CORES)"; \

@@ -83,6 +83,19 @@ doppler_column_spares,setup_slack_ns,0.059205
 doppler_column_spares,synth_cells,0
 doppler_column_spares,timed_endpoints,4112
 doppler_column_spares,wire_length_um,56163.5
+doppler_column_write_refused,cell_area_um2,217.023
+doppler_column_write_refused,core_area_um2,194063
+doppler_column_write_refused,die_area_um2,194063
+doppler_column_write_refused,excepted_endpoints,64
+doppler_column_write_refused,exceptions,6
+doppler_column_write_refused,hold_slack_ns,0.007222
+doppler_column_write_refused,max_delays_ns,0.941
+doppler_column_write_refused,period_ns,0.941
+doppler_column_write_refused,power_mw,421.099
+doppler_column_write_refused,setup_slack_ns,0.060761
+doppler_column_write_refused,synth_cells,0
+doppler_column_write_refused,timed_endpoints,4112
+doppler_column_write_refused,wire_length_um,56158.7
 doppler_spares,bench_group_cycles,512.84
 doppler_spares,bench_profile_cycles,5641.22
 doppler_spares,cell_area_um2,7460.72
@@ -98,3 +111,18 @@ doppler_spares,setup_slack_ns,0.03711
 doppler_spares,synth_cells,48788
 doppler_spares,timed_endpoints,31608
 doppler_spares,wire_length_um,294679
+doppler_write_refused,bench_group_cycles,512.84
+doppler_write_refused,bench_profile_cycles,5641.22
+doppler_write_refused,cell_area_um2,7460.72
+doppler_write_refused,core_area_um2,22120.5
+doppler_write_refused,die_area_um2,22120.5
+doppler_write_refused,excepted_endpoints,536
+doppler_write_refused,exceptions,16
+doppler_write_refused,hold_slack_ns,0.00618
+doppler_write_refused,max_delays_ns,0.941
+doppler_write_refused,period_ns,0.941
+doppler_write_refused,power_mw,52.582
+doppler_write_refused,setup_slack_ns,0.03756
+doppler_write_refused,synth_cells,48762
+doppler_write_refused,timed_endpoints,31612
+doppler_write_refused,wire_length_um,294834
