@@ -1,13 +1,19 @@
 Patches
 =======
 
-A change after release is made as a patch to the released routed database, never by a new
-run of the layout flow. Each patch has a folder of its own here, named after the change, which
-holds:
+A change of function after release is made as a patch, and each patch has a folder of its own
+here, named after the change, which holds:
 
-* ``patch.tcl``, the edits to a copy of the released routed database. Every patch has one.
 * ``*.patch``, unified diffs of the RTL, bench and model for a functional change. They are
   applied to a copy of the sources and never to the released files.
+* ``patch.tcl``, the edits to a copy of the released routed database, for a patch that is made
+  in the layout as an ECO.
+
+A patch without ``patch.tcl`` is laid out anew with the partition's flow, outline and pins
+(``port_defects``, release 3.0, section "Patch port_defects"). Releases 1.1 and 2.0 build on
+the ECO of ``ro_write_error``. The metal-only ECO of ``write_refused_flag`` (release 2.1) is
+not part of ``make signoff`` or CI since release 3.0 lays its function out anew; its scripts
+stay here and run as committed at 874427f.
 
 The released build is only read, so release 1.0 stays as it was built. A patch may be
 stacked on another (``PATCH_BELOW_NAME`` in ``eco/patch.mk``): the lower patch's diffs are
@@ -61,6 +67,9 @@ Target (with ``PATCH=NAME``)       What it does
 ``make eco-bench-fails``           the patched copy's bench on the function before the patch, in the runs
                                    of ``BENCH_FAILS_NAME``, which passes only when each run
                                    fails with its expected line
+``make eco-bench-lanes``           the runs of ``BENCH_LANES_NAME`` on copies of the patched top and of the
+                                   top before the patch built at ``BENCH_LANES`` (3), which must pass
+                                   on the first and fail with their line on the second
 ``make eco-column-bench-fails``    the patched copy's column bench on the function before the patch and
                                    column top, in the runs of ``COLUMN_BENCH_FAILS_NAME``, in the
                                    same form
@@ -494,3 +503,57 @@ scan enable                            1      the scan enable net of ``status[4]
 ``make fix-layers`` counts the nets changed on each layer from the two final DEFs: M1 to M6
 and V1 to V5 change, and M7, M8, M9 and V6 to V8 show no difference, nor does any cell's
 master or place. Its bad input moves one M7 wire by 80 nm (``make fix-layers-fails``).
+
+Patch port_defects
+------------------
+
+The patch repairs three defects at the ports of the function of release 2.1 (both patches
+above), and release 3.0 lays the result out anew (``flow/release3.mk``, ``make release3``).
+It has no ``patch.tcl``: the valid bits of the history table lose two flops and gain logic in
+every track, which no set of spare cells near the cluster could carry.
+
+======================  ========================================================================
+File                    Content
+======================  ========================================================================
+``rtl.patch``           the three repairs below
+``model.patch``         the model of the patched copy: the history position counts the slot
+                        strobes, with two self-tests of it
+``bench.patch``         the bench of the patched copy: a test of each repair inside the runs
+                        ``slot`` and ``reset_apb`` (the command takes twelve runs, which the
+                        bench has), also run alone as ``slot_history``, ``slot_aging`` and
+                        ``reset_stream``, and ``+lanes=N`` for a macro built at another LANES
+======================  ========================================================================
+
+The tests, each seen to fail on the function before the patch (``make eco-bench-fails
+PATCH=port_defects``) and, at LANES = 3, to pass on the patched copy and fail before it
+(``make eco-bench-lanes PATCH=port_defects``):
+
+* ``slot_history``: clusters at taps 12 and 33 allocate tracks 0 and 1 of antenna 0 in slot 8,
+  and the strobe of slot 12 is placed at every cycle from the end of the transform to 32 cycles
+  after the last entry write, each time after a fresh reset; then again with four strobes in
+  consecutive cycles, so that the last one clears the position being written. Each track must
+  have a beat in the strobe's sweep or read live after it. ``slot`` probes only the cycles
+  around each entry write.
+* ``reset_stream``: ``rst_n`` falls at four phases of the ``clk`` period at beats 0, 85 and 170
+  of a block at full rate, and the stream may take no beat from the second edge after the fall.
+  A block follows each reset at once and must count no error. The bench's output monitor checks
+  the same rule in every run.
+* ``slot_aging``: slots numbered 0 to 9, 0, 1, 2, and again in a random order, with one track
+  seen in slot 6, which must read dead after the fourth strobe without it; then entries in slots
+  7 and 9 at taps 10 and 14 and a cluster at tap 18 in slot 0, which must match the entry of
+  slot 9.
+
+What each diff of ``rtl.patch`` changes, with the rule that it keeps ("Doppler estimator
+macro: specification", sections "History table" and "Resets"):
+
+* ``rtl/cluster.sv``: a slot strobe clears the new slot's position of the valid bits at the edge
+  that ends the strobe's cycle, and an entry write sets its bit at the next edge, with no
+  pending flops between. The rotator takes the live tracks at that same edge, so every entry is
+  in the strobe's sweep or live after it.
+* ``rtl/ingest.sv`` and ``rtl/doppler.sv``: the ``s_axis_tready`` flop is also cleared by
+  the synchronizer's output, so the stream takes at most the beat at the first edge after
+  ``rst_n`` falls. It samples the reset's asynchronous assertion with no second stage, which
+  ``signoff/doppler_release3.toml`` lists as a crossing with its reason.
+* ``rtl/slot_timing.sv``: the history position counts the slot strobes, 0 after ``rst_n``,
+  instead of taking the slot number modulo 4, so a track dies four slots after it was last
+  seen whatever the numbering of the slots.

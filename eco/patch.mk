@@ -49,7 +49,9 @@ endif
 PATCH_SOURCE = $(PATCH_BUILD)/source
 PATCH_COLUMN_DESIGN = $(PATCH_SOURCE)/designs/doppler_column.json
 PATCH_BELOW_write_refused_flag = ro_write_error
-PATCH_STACK = $(PATCH_BELOW_$(PATCH)) $(PATCH)
+PATCH_BELOW_port_defects = write_refused_flag
+patch_stack = $(if $(PATCH_BELOW_$(1)),$(call patch_stack,$(PATCH_BELOW_$(1)))) $(1)
+PATCH_STACK = $(strip $(call patch_stack,$(PATCH)))
 PATCH_DIFFS = $(foreach patch,$(PATCH_STACK),$(sort $(wildcard $(PATCH_DIR)/$(patch)/*.patch)))
 PATCH_SOURCE_DIRS = rtl tb model tests designs
 PATCH_RTL = $(addprefix $(PATCH_SOURCE)/,$(RTL_FILES))
@@ -152,6 +154,12 @@ BENCH_FAILS_write_refused_flag = \
 	'reset_apb_presetn_alone|+test=reset_apb +seed=7|STATUS reads WRITE_REFUSED 0, expected 1 after presetn alone rising 2.758 ns after a pclk edge with WRITE_REFUSED 1 and a write to 0x064 in the first pclk cycle after it' \
 	'reset_apb_read_first|+test=reset_apb +seed=7|STATUS reads WRITE_REFUSED 0, expected 1 after rst_n rising 2.704 ns after a pclk edge with WRITE_REFUSED 1 and a write to 0x034 in the first pclk cycle after it, then a refused write to 0x068'
 
+BENCH_FAILS_port_defects = \
+	'slot|+test=slot|track 0 has no beat in the sweep of the strobe of slot 12' \
+	'slot_numbering|+test=slot|slots numbered 0 to 9, 0, 1, 2: TRACK_LIVE reads 00000001 after the strobe of slot 0, expected 00000000' \
+	'reset_apb|+test=reset_apb +seed=7|s_axis took 3 beats while rst_n was low, the last at rising clk edge 3 after the fall' \
+	$(BENCH_LANES_port_defects)
+
 .PHONY: eco-bench-fails
 eco-bench-fails: eco-source $(BEFORE_SOURCE_TARGET)
 	@test -n "$(BENCH_FAILS_$(PATCH))" || { echo "FAIL no bench runs are listed for $(PATCH)"; exit 1; }
@@ -164,6 +172,43 @@ eco-bench-fails: eco-source $(BEFORE_SOURCE_TARGET)
 		grep -q '^BENCH FAIL' $$log || { echo "FAIL $$name: the run did not fail on the released RTL, see $$log"; exit 1; }; \
 		caught=$$(grep -F -m1 -- "$$line" $$log) || { echo "FAIL $$name: no line '$$line' in $$log"; exit 1; }; \
 		echo "PASS $$name: caught, $$caught"; \
+	done
+
+# The runs listed in BENCH_LANES_NAME at another LANES, which the bench cannot set on the
+# macro. Copies of the patched top and of the top before the patch are made with that default
+# in the patch build, and the bench is told it with +lanes. Each run must pass on the patched
+# copy and fail with its line on the function before the patch.
+BENCH_LANES ?= 3
+BENCH_LANES_port_defects = \
+	'slot_history|+test=slot_history|track 0 has no beat in the sweep of the strobe of slot 12' \
+	'slot_history_track_1|+test=slot_history|track 1 has no beat in the sweep of the strobe of slot 12' \
+	'slot_aging|+test=slot_aging|slots numbered 0 to 9, 0, 1, 2: TRACK_LIVE reads 00000001 after the strobe of slot 0, expected 00000000' \
+	'slot_latest|+test=slot_aging|TRACK_LIVE reads 00000003 after a cluster at tap 18 in slot 0, expected 00000001' \
+	'reset_stream|+test=reset_stream|s_axis took 3 beats while rst_n was low, the last at rising clk edge 3 after the fall'
+PATCH_LANES = $(PATCH_BUILD)/lanes-$(BENCH_LANES)
+BEFORE_TOP = $(filter %/doppler.sv,$(BEFORE_RTL))
+
+.PHONY: eco-bench-lanes
+eco-bench-lanes: eco-source $(BEFORE_SOURCE_TARGET)
+	@test -n "$(BENCH_LANES_$(PATCH))" || { echo "FAIL no runs at another LANES are listed for $(PATCH)"; exit 1; }
+	@mkdir -p $(PATCH_LANES)/after $(PATCH_LANES)/before
+	@sed 's/parameter int LANES = [0-9]*/parameter int LANES = $(BENCH_LANES)/' $(PATCH_SOURCE)/rtl/doppler.sv > $(PATCH_LANES)/after/doppler.sv
+	@sed 's/parameter int LANES = [0-9]*/parameter int LANES = $(BENCH_LANES)/' $(BEFORE_TOP) > $(PATCH_LANES)/before/doppler.sv
+	@for side in after before; do grep -q 'parameter int LANES = $(BENCH_LANES)$$' $(PATCH_LANES)/$$side/doppler.sv \
+		|| { echo "FAIL the copy of the top $$side the patch has no LANES default to change"; exit 1; }; done
+	@printf '%s\n' $(BENCH_LANES_$(PATCH)) | while IFS='|' read -r name plusargs line; do \
+		log=$(PATCH_LANES)/$$name.log; \
+		$(SIM_RTL_RUN) doppler_tb tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x64.v \
+			tests/models/fakeram7_64x28.v $(patsubst $(PATCH_SOURCE)/rtl/doppler.sv,$(PATCH_LANES)/after/doppler.sv,$(PATCH_RTL)) \
+			$(PATCH_SOURCE)/tb/doppler_tb.sv $$plusargs +lanes=$(BENCH_LANES) +cases=$(PATCH_SOURCE)/tests/cases > $$log 2>&1; \
+		tail -1 $$log | grep -q '^BENCH PASS' || { echo "FAIL $$name: the run did not pass on the patched copy at LANES $(BENCH_LANES), see $$log"; exit 1; }; \
+		before=$(PATCH_LANES)/$$name-before.log; \
+		$(SIM_RTL_RUN) doppler_tb tests/models/ICGx1_ASAP7_75t_L.v tests/models/fakeram_256x64.v \
+			tests/models/fakeram7_64x28.v $(patsubst $(BEFORE_TOP),$(PATCH_LANES)/before/doppler.sv,$(BEFORE_RTL)) \
+			$(PATCH_SOURCE)/tb/doppler_tb.sv $$plusargs +lanes=$(BENCH_LANES) +cases=$(PATCH_SOURCE)/tests/cases > $$before 2>&1; \
+		grep -q '^BENCH FAIL' $$before || { echo "FAIL $$name: the run did not fail before the patch at LANES $(BENCH_LANES), see $$before"; exit 1; }; \
+		caught=$$(grep -F -m1 -- "$$line" $$before) || { echo "FAIL $$name: no line '$$line' in $$before"; exit 1; }; \
+		echo "PASS $$name at LANES $(BENCH_LANES): passes on the patch, and before it $$caught"; \
 	done
 
 # The patched column bench and cases on the released RTL, the column's top included, in the
