@@ -130,8 +130,11 @@ registered and does not depend on ``s_axis_tvalid`` in the same cycle.
   is accepted one cycle later.
 * A malformed block is rejected as the specification's "Ingest" section
   states. Rejection never stalls the stream.
-* From the fifth rising ``clk`` edge after ``rst_n`` falls until at most 6
-  cycles after it rises, ``s_axis_tready`` is low.
+* From release 3.0, at most the beat at the first rising ``clk`` edge after
+  ``rst_n`` falls is accepted: ``s_axis_tready`` is low from the second edge
+  until at most 6 cycles after ``rst_n`` rises. A fall too close to an edge
+  for the synchronizer's output to reach the ready flop counts from the next
+  edge.
 
 At full rate a block is accepted in 256 cycles, and the transform needs
 512 ceil(64/L) cycles for it (5,632 at L = 6), so after the first two blocks
@@ -149,8 +152,9 @@ the beat is accepted.
   of the track index 4a + t, with ``m_axis_tlast`` on the last one.
 * ``m_axis_tdata`` is {Doppler[15:0], Q[15:0], I[15:0]} and ``m_axis_tuser``
   is {track[1:0], antenna[1:0], OFDM symbol index[3:0]}.
-* The first beat leaves within 24 cycles of the strobe and each further beat
-  within 24 cycles of the one before, while ``m_axis_tready`` is high.
+* The first beat leaves within 24 cycles of the rising ``clk`` edge that
+  captures the strobe from ``slot_in``, and each further beat within 24 cycles
+  of the one before, while ``m_axis_tready`` is high.
 * From the fifth rising ``clk`` edge after ``rst_n`` falls, ``m_axis_tvalid``
   is low, and beats waiting in the skid buffer are lost.
 
@@ -158,7 +162,13 @@ Slot-timing bus
 ---------------
 
 ``slot_out`` equals ``slot_in`` one ``clk`` cycle later in every bit, also
-while ``rst_n`` is low. The fields that the macro reads are:
+while ``rst_n`` is low. After ``rst_n`` rises, a strobe at the first three
+rising ``clk`` edges is ignored, one at the fourth may be, and strobes from the
+fifth act.
+
+The bus carries the fields below. The macro reads only the strobes and the
+symbol index, and the slot and frame numbers pass through unread, so they may
+follow any sequence.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +187,7 @@ while ``rst_n`` is low. The fields that the macro reads are:
      - 0 to 13, sampled with the symbol strobe, sent in ``m_axis_tuser[3:0]``
    * - 15:6
      - slot number
-     - sampled with the slot strobe
+     - passed through only (from release 3.0)
    * - 23:16
      - frame number
      - passed through only

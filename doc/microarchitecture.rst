@@ -19,6 +19,10 @@ Conventions
 * Resets inside a domain are active high, synchronous and named ``rst``
   at the unit. The top feeds each unit from the registered fan-out of the
   synchronized reset. Data registers have no reset.
+* ``ingest`` also takes the output of ``u_rst_sync`` and clears its
+  ``s_axis_tready`` flop from it, so that the stream stops taking beats two
+  edges before the registered reset reaches the unit. This flop is the one
+  that samples the reset's asynchronous assertion without a second stage.
 * A pulse is high for exactly one cycle. A request with ``*_valid`` is held
   until its ``*_ready`` or ``*_take`` is high in the same cycle.
 * SRAM read data is valid in the cycle after the read, and the reading unit
@@ -62,7 +66,7 @@ Units
      - two-entry skid buffer at the east edge
    * - ``slot_timing``
      - ``u_slot_timing``
-     - slot bus register, strobes, symbol index, current slot number
+     - slot bus register, strobes, symbol index, history position
    * - ``apb_bridge``
      - ``u_apb_bridge``
      - APB3 slave on ``pclk``, request side of the handshake
@@ -221,10 +225,13 @@ cluster and correlator
 during clustering and lends it to the correlator: ``post_read``,
 ``post_bank`` (2), ``post_address`` (8) and ``post_read_data`` (64, from the
 top's multiplexer). It drives ``u_history`` directly. It keeps the history
-valid bits and reports ``track_live`` (16). For each matched or allocated
-track it starts the correlator with the track index, the cluster's first and
-last tap, the antenna, and the position valid bits and numbers; the correlator
-returns ``correlate_done`` with the Doppler, its valid bit and the step.
+valid bits and reports ``track_live`` (16). At the edge that ends a
+``slot_strobe`` cycle it clears the valid bits at the new ``slot_position``
+of every track, unless association sets one of them at the same edge. For
+each matched or allocated track it starts the correlator with the track
+index, the cluster's first and last tap, the antenna, and the position valid
+bits and numbers; the correlator returns ``correlate_done`` with the Doppler,
+its valid bit and the step.
 
 correlator or cluster to rotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,9 +259,9 @@ slot_timing
 ~~~~~~~~~~~
 
 Outputs ``slot_out`` (24, registered), ``symbol_strobe`` and ``slot_strobe``
-(pulses from the registered copy), ``symbol_index`` (4) and ``slot_number``
-(the slot number modulo 4, 2 bits, updated at each slot strobe, 0 after
-``rst_n``).
+(pulses from the registered copy), ``symbol_index`` (4) and, to ``cluster``,
+``slot_position`` (2). The position counts slot strobes modulo 4. It is 0
+after ``rst_n`` and steps at the edge that ends each ``slot_strobe`` cycle.
 
 rotator to axis_out
 ~~~~~~~~~~~~~~~~~~~

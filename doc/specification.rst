@@ -92,7 +92,8 @@ A block is rejected when:
 * ``s_axis_tlast`` comes before beat 256 (the block ends at that beat), or
 * beat 256 has no ``s_axis_tlast``, or ``s_axis_tuser`` changes inside the
   block (ingest then discards beats up to and including the next beat with
-  ``s_axis_tlast``).
+  ``s_axis_tlast``, unless the beat with the changed ``s_axis_tuser`` carries
+  ``s_axis_tlast`` itself and so ends the block).
 
 A rejected block writes no profile and leaves its buffer free. It sets the
 sticky ``INGEST_ERROR`` status bit and counts in ``INGEST_ERRORS``. The next
@@ -160,7 +161,7 @@ Post-processing
 
 Post-processing runs once for each complete profile (antenna a, symbol r) and
 ends within 1,024 cycles. It samples ``THRESHOLD``, ``GAP``, ``WINDOW`` and
-``SPACING`` and the current slot number (see `History table`_) when it starts.
+``SPACING`` and the history position (see `History table`_) when it starts.
 It has three steps.
 
 **Clustering.** The 64 taps of the new profile are read. The power of tap k is
@@ -176,14 +177,17 @@ the sticky ``CLUSTER_OVERFLOW`` bit, and the rest of the profile is ignored.
 **Association.** Each antenna has four tracks, t = 0 to 3. A track is live
 when any of its four history entries is valid, and its latest entry is the
 valid one written in the most recent slot (see `History table`_). Clusters are
-taken in tap order. A cluster matches the live track, not yet matched in this
-post-processing, whose latest peak is nearest to the cluster's peak, when that
-distance is at most ``WINDOW`` taps (the lowest t on a tie). A cluster that
-matches no track allocates the lowest-numbered track that is not live and not
-yet used in this post-processing. A new track's phase accumulator is set to 0
-and its Doppler to 0. When no track is free, the cluster is dropped and the
-sticky ``TRACK_OVERFLOW`` bit is set. The cluster's entry {peak, first, last, r}
-is written to its track for the current slot. Live tracks that match no cluster
+taken in tap order. A cluster matches the live track, not yet matched or
+allocated in this post-processing, whose latest peak is nearest to the
+cluster's peak, when that distance is at most ``WINDOW`` taps (the lowest t on
+a tie). A cluster that matches no track allocates the lowest-numbered track
+that is not live and not yet used in this post-processing. A new track's phase
+accumulator is set to 0 and its Doppler to 0. When no track is free, the
+cluster is dropped and the sticky ``TRACK_OVERFLOW`` bit is set. The cluster's
+entry {peak, first, last, r} is written to its track at the sampled history
+position. Allocations clear their tracks while the taps are scanned, as each
+cluster closes. The entries are then written track by track in index order,
+each just before that track's correlation. Live tracks that match no cluster
 keep their Doppler, step and phase.
 
 **Correlation.** For each track matched or allocated in this post-processing,
@@ -196,7 +200,11 @@ where the real and imaginary parts are each narrowed by one bit before they
 are added, and the sum is a 40-bit complex accumulator. A pair is valid when
 both positions are valid and the number of position j is the number of
 position j-1 plus one, modulo 64. A missing or rejected reference symbol
-therefore removes its two pairs instead of forming a false one. The products
+therefore removes its two pairs instead of forming a false one, as long as
+every position is rewritten within 63 reference symbols of its antenna. A
+profile kept longer (the next seven symbols of its position missing or
+rejected) can carry the number just below or above that of a new profile
+beside it, and the two then form a pair. The products
 use the three-multiplier form. A lag product reaches 2^31, and 448 narrowed
 products (64 taps and seven pairs) stay below 2^39, so the sum never wraps.
 
@@ -228,17 +236,21 @@ History table
 ~~~~~~~~~~~~~
 
 ``u_history`` (64 words of 28 bits) holds entry {antenna, track, h} at address
-{antenna[1:0], track[1:0], h[1:0]}, where h is the slot number modulo 4 of the
-slot in which the entry was written. An entry holds peak [5:0], first [11:6],
+{antenna[1:0], track[1:0], h[1:0]}, where h is the history position at which
+the entry was written. An entry holds peak [5:0], first [11:6],
 last [17:12] and reference-symbol number [23:18]; bits 27:24 are written as
 zero. Its valid bit is kept in flops, cleared by ``rst_n``.
 
-The current slot number is taken from the slot bus at each slot strobe, and is
-0 after ``rst_n``. At a slot strobe with slot number N, the valid bits of
-position h = N mod 4 of every track are cleared, so entries are forgotten
-after four slots and a track that is not seen for four slots dies. A valid
-bit set by association in the same cycle wins. The latest entry of a track is
-the valid one with the smallest (current - h) mod 4.
+From release 3.0 the history position counts the slot strobes modulo 4. It is
+0 after ``rst_n`` and steps by one at each slot strobe, whatever the slot
+number on the bus. Each slot strobe clears the valid bits of the position of
+the slot that it starts, for every track, at the rising ``clk`` edge that ends
+the strobe's cycle. This is the edge at which the sweep of symbol 0 takes the
+live tracks. A valid bit set by association at that edge wins over the clear.
+Every entry is therefore either in that sweep or live after it, and a track
+that is not seen for four slot strobes dies after the fourth strobe's sweep.
+The latest entry of a track is the valid one with the smallest
+(current - h) mod 4, which is that of the most recent slot.
 
 Rotation generator
 ~~~~~~~~~~~~~~~~~~
@@ -282,6 +294,11 @@ The sweep hands beats to ``axis_out``, a two-entry skid buffer at the east
 edge whose outputs come straight from flops. ``m_axis_tready`` reaches only
 this buffer. Every beat that has entered the buffer leaves it unchanged and in
 order, whatever strobes follow.
+
+The sweep hands beats to the buffer at the pace given in `Throughput and
+latency`_, whatever ``m_axis_tready`` does. A finished beat that finds both
+entries full waits and enters in the cycle after a beat leaves, unless a strobe
+abandons it.
 
 When a symbol strobe arrives before the previous sweep's last beat has entered
 the buffer, the rest of that sweep is abandoned: its remaining beats are
@@ -363,7 +380,7 @@ fan-out stages.
      - ``clk`` domain
      - ``pclk`` domain
    * - ``rst_n`` low
-     - data path, register file and handshake cleared; ``s_axis_tready`` and ``m_axis_tvalid`` low from the fifth rising ``clk`` edge after ``rst_n`` falls
+     - data path, register file and handshake cleared; ``s_axis_tready`` low from the second rising ``clk`` edge after ``rst_n`` falls (from release 3.0) and ``m_axis_tvalid`` from the fifth
      - bridge cleared; each access ends in its first access cycle with ``apb_pslverr`` set, sends no request and has no effect
    * - ``presetn`` low
      - handshake flops cleared; data path and registers keep running and keep their values
@@ -479,9 +496,14 @@ the last tap written, divided by the groups completed, is at most 520 over
 eight reference symbols of four antennas. A block takes 256 cycles to load,
 so the transform never waits for input when blocks arrive at that rate.
 
-Post-processing ends within 1,024 cycles of a profile's last tap write. A
-sweep sends each beat within 24 cycles of the previous one when
-``m_axis_tready`` is high, so 16 beats take under 400 cycles after a strobe.
+When the transform is idle and the block may start, it starts within 16 cycles
+of its buffer becoming full. The last tap of a profile is written within 128
+cycles of its buffer's release, and post-processing ends within 1,024 cycles
+of that write. A rejected block counts in ``INGEST_ERRORS`` within 8 cycles of
+the beat that ends or closes it. A strobe acts at the rising ``clk`` edge after
+the one that captures it from ``slot_in``. A sweep sends each beat within 24
+cycles of the previous one when ``m_axis_tready`` is high, so 16 beats take
+under 400 cycles after a strobe.
 
 Floorplan and budgets
 ---------------------
@@ -564,8 +586,8 @@ path into another instance shares no clock path with it and carries about
      - outputs straight from flops at the east edge, ``m_axis_tready`` only into the skid buffer
    * - ``slot_*``
      - 330
-     - 330
-     - 583
+     - 621
+     - 292
      - register under the pins; each half stays within 320 ps (330 less the 10 ps skew between instances)
    * - ``apb_*``
      - 2000
