@@ -131,6 +131,7 @@ include flow/grade.mk
 include flow/spares.mk
 include flow/fix.mk
 include flow/fix_checks.mk
+include flow/release3.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/column.mk
@@ -138,4 +139,5 @@ include flow/column_feed.mk
 include flow/column_1200.mk
 include flow/column_spares.mk
 include flow/column_write_refused.mk
+include flow/column_release3.mk
 include flow/signoff.mk

@@ -14,10 +14,11 @@ HANDOFF_GRADE ?=
 HANDOFF_SPARES ?=
 HANDOFF_FIX ?=
 
-.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 handoff-build handoff-cases
+.PHONY: handoff handoff-3.0 handoff-2.1 handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 handoff-build handoff-cases
 
 # RELEASES
-# Release 2.1 is the metal-only fix on release 2.0, whose abstract and pin order it must equal,
+# Release 3.0 is a new layout on release 1.0's outline and pins, whose abstract and pin order it
+# must equal. Release 2.1 is the metal-only fix on release 2.0, whose abstract and pin order it must equal,
 # and its manifest names the layers that changed and marks the used spares. Release 2.0 is
 # release 1.1's base with spare cells, and release 1.2 the 1.2 GHz grade closed from release
 # 1.1; both must equal release 1.1's abstract and pin order. Release 1.1 is the
@@ -26,7 +27,11 @@ handoff-1.2:
 	$(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RELEASED=$(GRADE_FROM) HANDOFF_RELEASE=1.2 \
 		HANDOFF_PATCH=release-1.1 HANDOFF_GRADE=doppler_1200 handoff-build
 
-handoff handoff-2.1: fix-layers
+handoff handoff-3.0:
+	$(MAKE) --no-print-directory BUILD=$(RELEASE3_BUILD) RTL_FILES="$(RELEASE3_RTL)" RELEASED=build/doppler \
+		HANDOFF_RELEASE=3.0 HANDOFF_PATCH=release-1.0 handoff-build
+
+handoff-2.1: fix-layers
 	$(MAKE) --no-print-directory BUILD=$(FIX_BUILD) RELEASED=$(SPARES_BUILD) PATCH=$(FIX_PATCH) HANDOFF_RELEASE=2.1 \
 		HANDOFF_PATCH=release-2.0 HANDOFF_SPARES=1 HANDOFF_FIX=$(FIX_PATCH) handoff-build
 

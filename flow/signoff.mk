@@ -7,8 +7,8 @@ PATCH_BUILD_MAKE = $(PATCH_MAKE) BUILD=$(PARTITION_BUILD) SIMCHECK_DIR=$(PARTITI
 .PHONY: signoff signoff-checks
 
 # OWN CHECKS
-# Release 1.0's own checks, those of the patch build, the grade, the spare-cell build, the
-# metal-only fix and the four columns, each with its log under $(SIGNOFF_LOGS). Every check
+# Release 1.0's own checks, those of the patch build, the grade, the spare-cell build, release
+# 3.0 and the four columns, each with its log under $(SIGNOFF_LOGS). Every check
 # runs when another fails.
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -44,22 +44,13 @@ signoff-checks:
 	check spares-liberty $(MAKE) spares-liberty; \
 	check spares-liberty-fails $(MAKE) spares-liberty-fails; \
 	check handoff-2.0 $(MAKE) handoff-2.0; \
-	check fix-checks $(MAKE) fix-checks; \
-	check fix-floorplan-check $(MAKE) fix-floorplan-check; \
-	check fix-floorplan-check-fails $(MAKE) fix-floorplan-check-fails; \
-	check fix-clock-check $(MAKE) fix-clock-check; \
-	check fix-clock-check-fails $(MAKE) fix-clock-check-fails; \
-	check fix-scan $(MAKE) fix-scan; \
-	check fix-scan-fails $(MAKE) fix-scan-fails; \
-	check fix-equivalence $(MAKE) fix-equivalence; \
-	check fix-equivalence-fails $(MAKE) fix-equivalence-fails; \
-	check fix-bench-fails $(MAKE) eco-bench-fails PATCH=$(FIX_PATCH); \
-	check fix-column-bench-fails $(MAKE) eco-column-bench-fails PATCH=$(FIX_PATCH); \
-	check fix-layers $(MAKE) fix-layers; \
-	check fix-layers-fails $(MAKE) fix-layers-fails; \
-	check fix-spare-report $(MAKE) fix-spare-report; \
-	check fix-spare-report-fails $(MAKE) fix-spare-report-fails; \
-	check fix-liberty $(MAKE) fix-liberty; \
+	check release3-checks $(MAKE) release3-checks; \
+	check release3-equivalence $(MAKE) release3-equivalence; \
+	check release3-equivalence-fails $(MAKE) release3-equivalence-fails; \
+	check release3-bench-fails $(MAKE) release3-bench-fails; \
+	check release3-lanes $(MAKE) release3-lanes; \
+	check write-refused-bench-fails $(MAKE) eco-bench-fails PATCH=$(FIX_PATCH); \
+	check write-refused-column-bench-fails $(MAKE) eco-column-bench-fails PATCH=$(FIX_PATCH); \
 	check handoff $(MAKE) handoff; \
 	check flat-timing $(MAKE) flat-timing; \
 	check column-feed-rows $(MAKE) column-feed-rows; \
@@ -67,14 +58,14 @@ signoff-checks:
 	check column-feed-rows-1200 $(MAKE) column-feed-rows-1200; \
 	check flat-timing-spares $(MAKE) flat-timing-spares; \
 	check column-feed-rows-spares $(MAKE) column-feed-rows-spares; \
-	check flat-timing-write-refused $(MAKE) flat-timing-write-refused; \
-	check column-feed-rows-write-refused $(MAKE) column-feed-rows-write-refused; \
+	check flat-timing-release3 $(MAKE) flat-timing-release3; \
+	check column-feed-rows-release3 $(MAKE) column-feed-rows-release3; \
 	exit $$failed
 
 # SIGN-OFF OF EVERY RELEASE
 # Release 1.0 is built first, then the patch on its routed database (release 1.1), the grade
-# (release 1.2) and the spare-cell build (release 2.0) on the patch's, the metal-only fix
-# (release 2.1) on release 2.0's final database, and each column on its partition: a column
+# (release 1.2) and the spare-cell build (release 2.0) on the patch's, the new layout of
+# release 3.0, and each column on its partition: a column
 # reads the partition's GDS, views and parasitics without depending on them. A column's
 # sign-off also needs its partition's sign-off report to say PASS (its levels check, at the
 # end of the run), so release 1.1's partition, which the first column places, is signed off
@@ -85,7 +76,7 @@ signoff-checks:
 # bounds the simulations that each runs at once: a column and a partition run side by side
 # with the own checks and other simulations beside them filled the machine's 47 GB in run
 # 022. SIGNOFF_RECORD adds
-# --record to the runs of releases 1.2, 2.0 and 2.1 and to the columns. The target fails at
+# --record to the runs of releases 1.2, 2.0 and 3.0 and to the columns. The target fails at
 # the end when any step failed.
 SIGNOFF_RECORD ?=
 COLUMN_SIGNOFF_CORES ?= 8
@@ -96,17 +87,17 @@ signoff:
 	$(PATCH_MAKE) eco-patch
 	$(MAKE) grade
 	$(MAKE) spares
-	$(MAKE) fix
+	$(MAKE) release3
 	$(MAKE) column
 	$(MAKE) column-1200
 	$(MAKE) column-spares
-	$(MAKE) column-write-refused
+	$(MAKE) column-release3
 	@status=0; \
 	signoff run signoff/doppler_eco.toml -D patch=$(RELEASE_PATCH) --out $(SIGNOFF_OUT)/doppler-eco || status=1; \
 	( lane=0; jobs="-j $(PARTITION_SIGNOFF_CORES)"; \
 	  signoff run signoff/doppler_1200.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_1200 || lane=1; \
 	  signoff run signoff/doppler_spares.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_spares || lane=1; \
-	  signoff run signoff/doppler_write_refused.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_write_refused || lane=1; \
+	  signoff run signoff/doppler_release3.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_release3 || lane=1; \
 	  signoff run signoff/doppler.toml $$jobs --out $(SIGNOFF_OUT)/doppler || lane=1; \
 	  $(MAKE) --no-print-directory signoff-checks || lane=1; \
 	  exit $$lane ) & partitions=$$!; \
@@ -114,6 +105,6 @@ signoff:
 	signoff run signoff/doppler_column.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column || status=1; \
 	signoff run signoff/doppler_column_1200.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_1200 || status=1; \
 	signoff run signoff/doppler_column_spares.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_spares || status=1; \
-	signoff run signoff/doppler_column_write_refused.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_write_refused || status=1; \
+	signoff run signoff/doppler_column_release3.toml $$jobs $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/doppler_column_release3 || status=1; \
 	wait $$partitions || status=1; \
 	exit $$status
