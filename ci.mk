@@ -2,7 +2,7 @@
 CI_OUT = build/ci
 
 .PHONY: ci check-tools signoff-function patch-bench patch-bench-fails patch-column-bench-fails fix-bench fix-bench-fails \
-	fix-column-bench-fails unit-tests lanes-test model-check
+	fix-column-bench-fails release3-bench release3-bench-fails release3-lanes unit-tests lanes-test model-check
 
 ci:
 	bash scripts/ci.sh
@@ -27,8 +27,7 @@ patch-bench-fails:
 patch-column-bench-fails:
 	$(MAKE) --no-print-directory eco-column-bench-fails PATCH=$(RELEASE_PATCH)
 
-# The same for the metal-only fix of release 2.1, whose new tests must fail on release 2.0's
-# function
+# The same for the flag of release 2.1, whose new tests must fail on release 2.0's function
 fix-bench:
 	$(MAKE) --no-print-directory eco-bench PATCH=$(FIX_PATCH)
 
@@ -37,6 +36,16 @@ fix-bench-fails:
 
 fix-column-bench-fails:
 	$(MAKE) --no-print-directory eco-column-bench-fails PATCH=$(FIX_PATCH)
+
+# Release 3.0's bench, its new tests on release 2.1's function, and those tests at LANES = 3
+release3-bench:
+	$(MAKE) --no-print-directory eco-bench PATCH=$(RELEASE3_PATCH)
+
+release3-bench-fails:
+	$(MAKE) --no-print-directory eco-bench-fails PATCH=$(RELEASE3_PATCH)
+
+release3-lanes:
+	$(MAKE) --no-print-directory eco-bench-lanes PATCH=$(RELEASE3_PATCH)
 
 unit-tests:
 	SIM="$(SIM)" sh tests/unit/run.sh

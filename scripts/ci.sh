@@ -40,10 +40,14 @@ step patch-bench make patch-bench
 step patch-bench-fails make patch-bench-fails
 step patch-column-bench-fails make patch-column-bench-fails
 
-# BENCH OF THE METAL-ONLY FIX
-step fix-bench make fix-bench
+# NEW TESTS OF RELEASE 2.1'S FLAG, ON RELEASE 2.0'S FUNCTION
 step fix-bench-fails make fix-bench-fails
 step fix-column-bench-fails make fix-column-bench-fails
+
+# BENCH OF RELEASE 3.0
+step release3-bench make release3-bench
+step release3-bench-fails make release3-bench-fails
+step release3-lanes make release3-lanes
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place
