@@ -12,7 +12,8 @@ interface", and the layout of the column in "Column layout".
 Hand-off
 --------
 
-``make handoff`` builds the partition's views into ``build/doppler/handoff``.
+``make handoff-1.0`` builds the partition's views into ``build/doppler/handoff``, and
+``make handoff`` those of the current release (release 3.0, below).
 None of them is committed, so they are rebuilt from a checkout. The column is
 assembled from the same views by the column's flow (``make column``), which
 writes its GDS, DEF, netlist and parasitics into
@@ -132,7 +133,7 @@ grid and clock tree; released cells keep their sites, and 4,452 of them are one 
 sizes smaller, which pays for the spares' area. Its abstract and pin order are the same files
 as release 1.1's (the same SHA-256, checked by its manifest), so it fits the same column slot,
 and its Liberty views are within 10 ps of release 1.1's at SS, TT and FF (7.93 ps at most, at SS, on
-``clk`` to ``scan_out[1]``, faster). ``make handoff`` builds its views into
+``clk`` to ``scan_out[1]``, faster). ``make handoff-2.0`` builds its views into
 ``build/doppler-spares/handoff`` with one more file, ``spares.csv``: every spare cell with its
 cell, place, unit and the nearest leaf net of each clock and gated branch. A group is one
 ``SDFHx1``, two ``NAND2xp5``, two ``NOR2xp33``, two ``INVx1``, one ``AOI22xp5``, one
@@ -149,6 +150,7 @@ Release 2.1: the WRITE_REFUSED flag in metal alone
 
 Release 2.1 is release 2.0's block with one more status flag, ``WRITE_REFUSED`` (``STATUS``
 bit 5), made from eleven of its spare cells ("Patches", section "Patch write_refused_flag").
+It was signed off in development and not released, and release 3.0 carries its function.
 For chip integration:
 
 * The base layers and every cell are release 2.0's, and so are the wires and vias of M7, M8,
@@ -160,7 +162,7 @@ For chip integration:
   by the manifest), so the block fits the same column slot and feed points. Its Liberty views
   are within 0.04 ps of release 2.0's at SS, TT and FF, and the views' mean clock arrival
   counts one more ``clk`` register (7,526), 0.01 ps later.
-* ``make handoff`` now builds release 2.1's views into
+* ``make handoff-2.1`` builds release 2.1's views into
   ``build/doppler-eco/write_refused_flag/handoff``, and ``make handoff-2.0`` release 2.0's.
   ``spares.csv`` gains a column ``used``, which marks the eleven cells that the fix takes.
   The other 54 groups, and the rest of the two groups used, stay tied for later fixes.
@@ -180,6 +182,36 @@ sections "APB" and "Registers"):
   of the reset is released (up to 3 ``pclk`` cycles after ``rst_n`` rises, 2 after
   ``presetn``). After either reset, software reads a listed register until a read ends
   without ``apb_pslverr``, and only then posts writes.
+
+Release 3.0: three repairs at the ports, laid out anew
+------------------------------------------------------
+
+Release 3.0 has the function of release 2.1 with three repairs ("Patches", section "Patch
+port_defects"), laid out anew on release 1.0's outline, pins and pin order ("Back end",
+section "Release 3.0: a new layout"). Release 2.1 was not released, so release 3.0 follows
+release 2.0 for chip integration:
+
+* Every layer changes, base layers included, so release 3.0 takes a full mask set. Its
+  abstract and pin order are the same files as release 1.0's (the same SHA-256, checked by
+  the manifest), so it fits the same column slot and feed points.
+* It holds no spare cells. A later fix in metal alone would need the spare-cell stage of
+  release 2.0 run on its routed database first.
+* ``make handoff`` builds its views into ``build/doppler-release3/handoff``. The column
+  ``doppler_column_release3`` places eight release 3.0 instances.
+* ``s_axis_tready`` is low from the second rising ``clk`` edge after ``rst_n`` falls, where
+  earlier releases also took beats at the second and third edges, so the macro takes at most
+  one beat of a block that the reset cuts, and a source that is not reset with it keeps the
+  rest. The ready flop samples the
+  reset's asynchronous assertion directly, so it may resolve late in that cycle.
+
+For software and the chip's slot timing ("Doppler estimator macro: specification", section
+"History table"; "Doppler estimator macro: interface", section "Slot-timing bus"):
+
+* The history position counts the slot strobes from reset, so tracks die four slots after they
+  were last seen however the slots are numbered (a frame of ten slots, for example). The slot
+  and frame numbers on the bus pass through unread.
+* A track whose entry is written as a slot strobe arrives is either in that strobe's sweep or
+  live after it, so no path drops out of the phasor stream until its next profile.
 
 Outline and pins
 ----------------

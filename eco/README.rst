@@ -172,7 +172,7 @@ the die to rewire, which the layout flow would have to provide from the start:
 
 Release 2.0 provides 65 spare groups ("Back end", section "Spare cells
 (release 2.0)"): each holds a scan flop, eight gates and a buffer, tied off, and its own tie
-cells, named ``spare_<unit>_<index>_<cell>``. ``make handoff`` (``make handoff-2.0``) lists
+cells, named ``spare_<unit>_<index>_<cell>``. ``make handoff-2.0`` lists
 them with their places and the nearest leaf net of every clock branch (``spares.csv``).
 
 A metal-only fix on release 2.0 takes its gates and flop from the groups near the logic that it

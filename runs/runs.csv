@@ -23,3 +23,4 @@ run,stage,setup_slack_ps,setup_tns_ps,hold_slack_ps,overflow,drc,area_um2,slvt_p
 020-spares-centring,spare groups centred on their bins (routed; sign-off +37.1/+6.2 PASS; spare report PASS; column 27 passed open sdc),35.1,0,6.2,,0,11854.9,2.6,53.592
 021-release-2.0,release 2.0 (1.0 patch grade and spares PASS; three columns OPEN on sdc alone; spares frozen table and goals pass),37.1,0,6.2,,0,11854.9,2.6,53.592
 022-write-refused,release 2.1 metal-only fix: WRITE_REFUSED from 11 spares with 26 nets rerouted on M1 to M6 (sign-off +37.6/+6.2 PASS with frozen table and goals; column open on sdc alone),37.6,0,6.2,,0,11854.9,2.6,53.592
+023-release-3.0,release 3.0 new layout of the three port repairs with area recovery (sign-off +36.1/+6.6 PASS; column open on sdc alone; development build),36.1,0,6.6,,0,11916.5,3.9,53.871

@@ -70,6 +70,19 @@ doppler_column_1200,setup_slack_ns,0.020898
 doppler_column_1200,synth_cells,0
 doppler_column_1200,timed_endpoints,4112
 doppler_column_1200,wire_length_um,56198.3
+doppler_column_release3,cell_area_um2,167.772
+doppler_column_release3,core_area_um2,194063
+doppler_column_release3,die_area_um2,194063
+doppler_column_release3,excepted_endpoints,64
+doppler_column_release3,exceptions,6
+doppler_column_release3,hold_slack_ns,0.010944
+doppler_column_release3,max_delays_ns,0.941
+doppler_column_release3,period_ns,0.941
+doppler_column_release3,power_mw,421.073
+doppler_column_release3,setup_slack_ns,0.053214
+doppler_column_release3,synth_cells,0
+doppler_column_release3,timed_endpoints,4112
+doppler_column_release3,wire_length_um,56296.7
 doppler_column_spares,cell_area_um2,217.271
 doppler_column_spares,core_area_um2,194063
 doppler_column_spares,die_area_um2,194063
@@ -96,6 +109,21 @@ doppler_column_write_refused,setup_slack_ns,0.060761
 doppler_column_write_refused,synth_cells,0
 doppler_column_write_refused,timed_endpoints,4112
 doppler_column_write_refused,wire_length_um,56158.7
+doppler_release3,bench_group_cycles,512.84
+doppler_release3,bench_profile_cycles,5641.22
+doppler_release3,cell_area_um2,7522.36
+doppler_release3,core_area_um2,22120.5
+doppler_release3,die_area_um2,22120.5
+doppler_release3,excepted_endpoints,540
+doppler_release3,exceptions,16
+doppler_release3,hold_slack_ns,0.006637
+doppler_release3,max_delays_ns,0.941
+doppler_release3,period_ns,0.941
+doppler_release3,power_mw,52.9964
+doppler_release3,setup_slack_ns,0.036088
+doppler_release3,synth_cells,48822
+doppler_release3,timed_endpoints,31604
+doppler_release3,wire_length_um,303446
 doppler_spares,bench_group_cycles,512.84
 doppler_spares,bench_profile_cycles,5641.22
 doppler_spares,cell_area_um2,7460.72
