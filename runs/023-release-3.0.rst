@@ -78,7 +78,10 @@ at SS is +36.1 ps (``s_axis_tvalid`` to ``u_ingest.block_user[4]``), hold at FF 
 modes. The bench passes 16 items, gate-level runs 24, coverage 99.71% of lines and 99.30% of
 branches, mutants 30 of 30 and 19 of 20 (the survivor ``cluster.sv:104``, as in every release).
 Power with the workload at TT is 53.00 mW, leakage 0.976 mW, drop 0.568%. ``--record`` wrote
-the configuration's first rows into ``runs/signoff.csv``.
+the configuration's first rows into ``runs/signoff.csv``. With ``--release`` on the same build
+(17:35 to 17:59 UTC, beside CI), its ``record`` check compared those rows and passed::
+
+    SIGNOFF PASS doppler_release3: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Own checks
 ----------
@@ -122,8 +125,7 @@ valid bits in ``cluster.sv``, now line 445, and ``lag_multiplier.sv:40``).
 What was not run or not checked
 -------------------------------
 
-* No release run: ``make signoff`` with release 3.0 in it has not run from a fresh clone, and
-  ``doppler_release3`` has not run with ``--release``.
+* No release run: ``make signoff`` with release 3.0 in it has not run from a fresh clone.
 * The bench does not reach a profile that completes at the very edge of the strobe that
   expires a track's only entry, so dropping the snapshot's clear goes uncaught; and a lost
   reset of the history position shows only as X in the four-state runs, since aging is
